@@ -84,8 +84,23 @@ export SLEW_MARGIN = 20
 # Clock tree
 # BUFx12 drives the branches and leaves. The SRAM clock pins leave the tree while it is built and join it after.
 # Port delays follow the built tree, so timing repair moves from the CTS step into a hook that reads the SDC again.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+# The builder's macro avoidance moved branch points of the gated trees off the SRAM columns to up to 120 um from
+# their flops, and those leaves broke the clock slew limit. Without it, the buffers that fall on a macro are
+# legalized beside it: on the same placement, estimated clock pins over 60 ps at the typical corner fell from 59
+# to 2, and hold buffers from 14,310 to 10,982 (runs/clock_tree.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -buf_list BUFx12_ASAP7_75t_L \
+  -root_buf BUFx24_ASAP7_75t_L
 export PTA_SRAM_CLOCK_LEVELS = 2
+# Leaf buffers with a flop further than the reach (um) move to their flops; flops within the link of each other
+# stay on one buffer (flow/clock_leaves.tcl).
+export PTA_CLOCK_LEAF_REACH = 40
+export PTA_CLOCK_LEAF_LINK = 12
+# Port registers later than their mean arrival by more than the window (ps, slow corner) are tapped up to this
+# many levels higher in the tree, aiming at the mean less the bias (flow/port_clock.tcl).
+export PTA_PORT_CLOCK_WINDOW = 8
+export PTA_PORT_CLOCK_BIAS = 8
+export PTA_PORT_CLOCK_LEVELS = 3
+export PTA_PORT_CLOCK_PASSES = 4
 export PRE_CTS_TCL = $(PTA_ROOT)/flow/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PTA_ROOT)/flow/cts_repair.tcl
