@@ -75,6 +75,8 @@ export HOLD_SLACK_MARGIN = 15
 # sign-off's to the tenth of a picosecond), and takes back any swap on a hold path within this margin, which
 # covers flat timing at the chip top, 4 to 6 ps worse than the block alone.
 export PTA_ECO_HOLD_MARGIN = 5
+# Hold paths under this slack (ps) on the extraction get slower threshold voltages where setup can spare them.
+export PTA_ECO_HOLD_TARGET = 0
 export TNS_END_PERCENT = 100
 
 # Slew repair aims 20% under Liberty's 320 ps, because extracted wires gave up to 16% more slew than the
@@ -95,12 +97,11 @@ export PTA_SRAM_CLOCK_LEVELS = 2
 # stay on one buffer (flow/clock_leaves.tcl).
 export PTA_CLOCK_LEAF_REACH = 40
 export PTA_CLOCK_LEAF_LINK = 12
-# Port registers later than their mean arrival by more than the window (ps, slow corner) are tapped up to this
-# many levels higher in the tree, aiming at the mean less the bias (flow/port_clock.tcl).
+# Port registers later than their mean arrival by more than the window (ps, slow corner) get a trunk from up to
+# this many levels higher in the tree, aiming at the mean less the bias (flow/port_clock.tcl).
 export PTA_PORT_CLOCK_WINDOW = 8
 export PTA_PORT_CLOCK_BIAS = 8
-export PTA_PORT_CLOCK_LEVELS = 3
-export PTA_PORT_CLOCK_PASSES = 4
+export PTA_PORT_CLOCK_LEVELS = 12
 export PRE_CTS_TCL = $(PTA_ROOT)/flow/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PTA_ROOT)/flow/cts_repair.tcl

@@ -135,6 +135,53 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "ECO: $slew_swapped drivers of slew violators swapped to a faster threshold voltage"
 
+# Slow down the cells of failing hold paths where setup can spare it
+# Hold repair at global route leaves its margin on estimated wires; where the extracted design still misses hold,
+# the cells of the path (flops and hold buffers left out) go to the next slower threshold voltage, one at a
+# time, and a swap that takes setup below zero, or below where it stood, is taken back.
+proc eco_slower {inst} {
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$faster $master]} {
+      set swapped [string range $master 0 end-[string length $faster]]$slower
+      if {[get_lib_cells -quiet */$swapped] ne ""} {
+        if {![dict exists $::eco_first $name]} {
+          dict set ::eco_first $name $master
+        }
+        replace_cell $inst $swapped
+        return $master
+      }
+    }
+  }
+  return ""
+}
+set hold_target $::env(PTA_ECO_HOLD_TARGET)
+set hold_swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  dict for {name inst} [eco_path_cells min $hold_target] {
+    set setup_before [sta::worst_slack_cmd max]
+    set master [eco_slower $inst]
+    if {$master eq ""} {
+      continue
+    }
+    set setup_after [sta::worst_slack_cmd max]
+    if {$setup_after < 0 && $setup_after < $setup_before} {
+      replace_cell $inst $master
+    } else {
+      incr count
+    }
+  }
+  incr hold_swapped $count
+  puts [format "ECO hold round %d: %d cells slowed, setup %.1f ps, hold %.1f ps" $round $count \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {$count == 0} {
+    break
+  }
+}
+puts "ECO: $hold_swapped cells on a slower threshold voltage for hold"
+
 # Check that nothing moved and no cell came or went
 set changed 0
 foreach inst [$block getInsts] {

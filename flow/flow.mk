@@ -44,10 +44,10 @@ FLOW_VARS_floorplan = $(call flow-stage-vars,floorplan)
 FLOW_VARS_ci-place = $(filter-out $(FLOW_DETAIL_PLACE_VARS),$(call flow-stage-vars,place))
 FLOW_VARS_place = $(call flow-stage-vars,place)
 FLOW_VARS_cts = $(call flow-stage-vars,cts) PTA_SRAM_CLOCK_LEVELS PTA_MACRO_HALO_X PTA_CLOCK_LEAF_REACH \
-  PTA_CLOCK_LEAF_LINK PTA_PORT_CLOCK_WINDOW PTA_PORT_CLOCK_LEVELS PTA_PORT_CLOCK_PASSES \
+  PTA_CLOCK_LEAF_LINK PTA_PORT_CLOCK_WINDOW PTA_PORT_CLOCK_LEVELS \
   PTA_PORT_CLOCK_BIAS
 FLOW_VARS_route = $(call flow-stage-vars,grt route)
-FLOW_VARS_eco = $(call flow-stage-vars,grt route) PTA_ECO_HOLD_MARGIN RCX_RULES
+FLOW_VARS_eco = $(call flow-stage-vars,grt route) PTA_ECO_HOLD_MARGIN PTA_ECO_HOLD_TARGET RCX_RULES
 FLOW_VARS_final = $(call flow-stage-vars,final)
 
 # Further inputs that no setting names

@@ -6,17 +6,17 @@
 # estimates and 70 ps after it extracted, while most port registers (the ingress beat registers) sit close to it.
 #
 # Each port register later than the mean by more than PTA_PORT_CLOCK_WINDOW ps (slow corner, placement estimates)
-# is taken off its leaf together with the other late port registers of that leaf, onto a buffer of its own at
-# their centroid. Its input is taken from one of the nets above the leaf: each level up to PTA_PORT_CLOCK_LEVELS
-# # is tried with a BUFx12 and timed, and the one whose arrival lies nearest the mean less PTA_PORT_CLOCK_BIAS ps is
-# kept. The bias is the lateness that routing added to the latest port register over its placement estimate in
-# run closure_1 (61.2 to 70.1 ps at the slow corner): the late registers are those at the end of long clock wires,
-# whose vias the estimates leave out. A BUFx8 or a BUFx24 in place of the BUFx12 moved the arrival by under 4 ps,
-# since the wires set it. Each new branch loads the nets above it, so the moves change each other's arrivals: up
-# to PTA_PORT_CLOCK_PASSES passes are made, and a buffer of an earlier pass is tapped again rather than stacked.
-# A register behind a clock gate moves with its gate: the gate's clock pin is moved the same way, when port
-# registers are at least half of its flops.
-# Early registers are left alone, since delaying them would also delay the other flops on their leaves.
+# is taken off its leaf together with the other late port registers of that leaf, or with its clock gate when
+# port registers are at least half of the gate's flops. The group gets a trunk of its own: a BUFx24 beside the
+# driver of a net higher in the tree, and a BUFx12 at the group's centroid. The net higher up then carries one
+# more input pin and no long wire, so the rest of the tree keeps its arrivals. (Buffers placed at the group
+# alone, in a first version, put the long wire on the upper nets: they slowed the whole register tree, and hold
+# repair at the tree stopped at -75 ps.) The nets above the leaf are tried in turn, up through the register
+# tree's delay chain, each timed, until the arrival falls below the target by more than the window; the one
+# nearest the target is kept. The target is the mean less PTA_PORT_CLOCK_BIAS ps: the lateness that routing
+# added to the latest port register over its placement estimate in run closure_1 (61.2 to 70.1 ps at the slow
+# corner), since the late registers are those at the end of long clock wires, whose vias the estimates leave
+# out. Early registers are left alone, since delaying them would also delay the other flops on their leaves.
 #
 # The registers are found as the project's port skew check finds them (inputs other than resets and scan, and
 # outputs other than scan), written again here so that the check stays independent of the flow.
@@ -26,9 +26,9 @@ set dbu [$block getDbUnitsPerMicron]
 set window $::env(PTA_PORT_CLOCK_WINDOW)
 set bias $::env(PTA_PORT_CLOCK_BIAS)
 set levels $::env(PTA_PORT_CLOCK_LEVELS)
-set passes $::env(PTA_PORT_CLOCK_PASSES)
 set db [ord::get_db]
-set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
+set leaf_master [$db findMaster BUFx12_ASAP7_75t_L]
 
 # Port registers: clock name -> list of sta clock pins
 proc pta_port_register_pins {} {
@@ -155,63 +155,52 @@ proc pta_iterm_centroid {iterms} {
   return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
 }
 
-# Hang handles on a new buffer fed from a net; returns the buffer and its net
-proc pta_tap {block master name tap handles} {
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
+# Hang handles on a trunk from a net: a buffer beside the net's driver and one at the handles' centroid
+# Returns the two buffers and their nets.
+proc pta_tap {block trunk_master leaf_master name tap handles} {
+  set core [$block getCoreArea]
+  set trunk [odb::dbInst_create $block $trunk_master ${name}_trunk]
+  set trunk_net [odb::dbNet_create $block ${name}_trunk]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $tap
+  [$trunk findITerm Y] connect $trunk_net
+  set driver [$tap getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    lassign [pta_iterm_centroid $handles] x y
+  }
+  $trunk setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$trunk_master getWidth]))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - [$trunk_master getHeight]))}]
+  $trunk setPlacementStatus PLACED
+
+  set leaf [odb::dbInst_create $block $leaf_master $name]
+  set leaf_net [odb::dbNet_create $block $name]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $trunk_net
+  [$leaf findITerm Y] connect $leaf_net
   foreach handle $handles {
     $handle disconnect
-    $handle connect $net
+    $handle connect $leaf_net
   }
   lassign [pta_iterm_centroid $handles] x y
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}] \
-    [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
-  $buffer setPlacementStatus PLACED
-  return [list $buffer $net]
+  $leaf setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$leaf_master getWidth]))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - [$leaf_master getHeight]))}]
+  $leaf setPlacementStatus PLACED
+  return [list $trunk $trunk_net $leaf $leaf_net]
 }
 
-# Take the handles back to their net and remove the buffer
+# Take the handles back to their net and remove the trunk
 proc pta_untap {tapped handles original} {
-  lassign $tapped buffer net
+  lassign $tapped trunk trunk_net leaf leaf_net
   foreach handle $handles {
     $handle disconnect
     $handle connect $original
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-}
-
-# Try a tap for a group: a new buffer, or the group's own buffer of an earlier pass tapped again
-# Returns the group's mean arrival with the tap, and leaves the design as it was unless keep is set.
-proc pta_try {block mode net handles pins tap master name keep} {
-  if {$mode eq "retap"} {
-    set driver [[$net getFirstOutput] getInst]
-    set input [$driver findITerm A]
-    set old_tap [$input getNet]
-    set old_master [$driver getMaster]
-    $input disconnect
-    $input connect $tap
-    $driver swapMaster $master
-    estimate_parasitics -placement
-    set arrival [pta_mean $pins]
-    if {!$keep} {
-      $input disconnect
-      $input connect $old_tap
-      $driver swapMaster $old_master
-    }
-  } else {
-    set tapped [pta_tap $block $master $name $tap $handles]
-    estimate_parasitics -placement
-    set arrival [pta_mean $pins]
-    if {!$keep} {
-      pta_untap $tapped $handles $net
-    }
-  }
-  return $arrival
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $leaf_net
+  odb::dbInst_destroy $trunk
+  odb::dbNet_destroy $trunk_net
 }
 
 set by_clock [pta_port_register_pins]
@@ -222,116 +211,77 @@ foreach clock [lsort [dict keys $by_clock]] {
   foreach pin $pins {
     dict set port_iterms [sta::sta_to_db_pin $pin] 1
   }
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set mean [pta_mean $pins]
-    set late {}
-    foreach pin $pins {
-      if {[pta_arrival $pin] - $mean > $window} {
-        lappend late $pin
-      }
+  set mean [pta_mean $pins]
+  set late {}
+  foreach pin $pins {
+    if {[pta_arrival $pin] - $mean > $window} {
+      lappend late $pin
     }
-    puts [format "Port clock: %s pass %d, %d port registers, mean %.1f ps, %d later than the mean by over %s ps" \
-      $clock $pass [llength $pins] $mean [llength $late] $window]
-    if {[llength $late] == 0} {
-      break
-    }
+  }
+  puts [format "Port clock: %s, %d port registers, mean %.1f ps, %d later than the mean by over %s ps" \
+    $clock [llength $pins] $mean [llength $late] $window]
 
-    # Group the late registers by handle net
-    set group_handles {}
-    set group_pins {}
-    foreach pin $late {
-      set handle [pta_handle [sta::sta_to_db_pin $pin]]
-      set net [$handle getNet]
-      if {[dict exists $group_handles $net] && [lsearch -exact [dict get $group_handles $net] $handle] >= 0} {
-        dict lappend group_pins $net $pin
-        continue
-      }
-      if {[string match ICG* [[[$handle getInst] getMaster] getName]]} {
-        set behind [pta_flops_behind [[[$handle getInst] findITerm GCLK] getNet]]
-        set ports [llength [lmap iterm $behind {expr {[dict exists $port_iterms $iterm] ? 1 : [continue]}}]]
-        if {2 * $ports < [llength $behind]} {
-          puts [format "Port clock:   %s: clock gate %s clocks %d port registers of %d flops, left" \
-            [get_full_name $pin] [[$handle getInst] getName] $ports [llength $behind]]
-          continue
-        }
-      }
-      dict lappend group_handles $net $handle
+  # Group the late registers by handle net
+  set group_handles {}
+  set group_pins {}
+  foreach pin $late {
+    set handle [pta_handle [sta::sta_to_db_pin $pin]]
+    set net [$handle getNet]
+    if {[dict exists $group_handles $net] && [lsearch -exact [dict get $group_handles $net] $handle] >= 0} {
       dict lappend group_pins $net $pin
+      continue
     }
+    if {[string match ICG* [[[$handle getInst] getMaster] getName]]} {
+      set behind [pta_flops_behind [[[$handle getInst] findITerm GCLK] getNet]]
+      set ports [llength [lmap iterm $behind {expr {[dict exists $port_iterms $iterm] ? 1 : [continue]}}]]
+      if {2 * $ports < [llength $behind]} {
+        puts [format "Port clock:   %s: clock gate %s clocks %d port registers of %d flops, left" \
+          [get_full_name $pin] [[$handle getInst] getName] $ports [llength $behind]]
+        continue
+      }
+    }
+    dict lappend group_handles $net $handle
+    dict lappend group_pins $net $pin
+  }
 
-    # For each group, try the levels above its net
-    set moved 0
-    dict for {net handles} $group_handles {
-      set group [dict get $group_pins $net]
-      set mean [pta_mean $pins]
-      set target [expr {$mean - $bias}]
-      set before [pta_mean $group]
-      if {$before - $mean <= $window} {
-        puts [format "Port clock:   %-50s %.1f ps, within the window after earlier moves" [$net getName] $before]
-        continue
-      }
-
-      # A group that is all of an earlier pass's buffer's loads has that buffer tapped again
-      set driver [$net getFirstOutput]
-      set mode new
-      set start $net
-      if {$driver ne "NULL" && [string match port_clock_* [[$driver getInst] getName]]} {
-        set loads 0
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} {
-            incr loads
-          }
-        }
-        if {$loads == [llength $handles]} {
-          set mode retap
-          set start [[[$driver getInst] findITerm A] getNet]
-        }
-      }
-      set taps [pta_nets_above $start $levels]
-      if {$mode eq "retap"} {
-        set taps [linsert $taps 0 $start]
-      }
-      set name "port_clock_$index"
-      set tried {}
-      set level 0
-      foreach tap $taps {
-        incr level
-        set arrival [pta_try $block $mode $net $handles $group $tap $buffer_master $name 0]
-        lappend tried [list $arrival $level $tap $buffer_master]
-      }
-      if {[llength $tried] == 0} {
-        puts [format "Port clock:   %-50s no buffer above it, left" [$net getName]]
-        continue
-      }
-      foreach entry $tried {
-        lassign $entry arrival level tap master
-        puts [format "Port clock:   %-50s level %d (%s) %s: %.1f ps" [$net getName] $level [$tap getName] \
-          [$master getName] $arrival]
-      }
-      set best ""
-      foreach entry $tried {
-        if {$best eq "" || abs([lindex $entry 0] - $target) < abs([lindex $best 0] - $target)} {
-          set best $entry
-        }
-      }
-      lassign $best best_arrival best_level best_tap best_master
-      if {abs($best_arrival - $target) >= abs($before - $target)} {
-        estimate_parasitics -placement
-        puts [format "Port clock: %-52s %d handles, %.1f ps, left where it is" [$net getName] [llength $handles] $before]
-        continue
-      }
-      set arrival [pta_try $block $mode $net $handles $group $best_tap $best_master $name 1]
-      puts [format "Port clock: %-52s %d handles on %s (%s) from %s, %d levels up: %.1f ps, was %.1f (mean %.1f, target %.1f)" \
-        [$net getName] [llength $handles] [expr {$mode eq "retap" ? [[$driver getInst] getName] : $name}] \
-        [$best_master getName] [$best_tap getName] $best_level $arrival $before $mean $target]
-      if {$mode eq "new"} {
-        incr index
-      }
-      incr moved
+  # For each group, try the nets above its own, from the nearest up
+  dict for {net handles} $group_handles {
+    set group [dict get $group_pins $net]
+    set mean [pta_mean $pins]
+    set target [expr {$mean - $bias}]
+    set before [pta_mean $group]
+    if {$before - $mean <= $window} {
+      puts [format "Port clock:   %-50s %.1f ps, within the window after earlier moves" [$net getName] $before]
+      continue
     }
-    if {$moved == 0} {
-      break
+    set name "port_clock_$index"
+    set best ""
+    set level 0
+    foreach tap [pta_nets_above $net $levels] {
+      incr level
+      set tapped [pta_tap $block $trunk_master $leaf_master $name $tap $handles]
+      estimate_parasitics -placement
+      set arrival [pta_mean $group]
+      pta_untap $tapped $handles $net
+      puts [format "Port clock:   %-50s level %d (%s): %.1f ps" [$net getName] $level [$tap getName] $arrival]
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $arrival $level $tap]
+      }
+      if {$arrival < $target - $window} {
+        break
+      }
     }
+    if {$best eq "" || abs([lindex $best 0] - $target) >= abs($before - $target)} {
+      estimate_parasitics -placement
+      puts [format "Port clock: %-52s %d handles, %.1f ps, left where it is" [$net getName] [llength $handles] $before]
+      continue
+    }
+    lassign $best best_arrival best_level best_tap
+    pta_tap $block $trunk_master $leaf_master $name $best_tap $handles
+    estimate_parasitics -placement
+    puts [format "Port clock: %-52s %d handles on %s from %s, %d levels up: %.1f ps, was %.1f (mean %.1f, target %.1f)" \
+      [$net getName] [llength $handles] $name [$best_tap getName] $best_level [pta_mean $group] $before $mean $target]
+    incr index
   }
 
   # Figures after the moves
