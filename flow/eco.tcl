@@ -73,7 +73,8 @@ proc eco_faster {inst} {
   return 0
 }
 
-# Cells that drive the pins of the worst paths, flops and hold buffers left out
+# Cells that drive the pins of the worst paths, flops, hold buffers and the clock network left out
+# A clock buffer on a launch path also clocks other flops, so a swap there would move their hold and setup too.
 proc eco_path_cells {path_delay slack_max} {
   set cells [dict create]
   foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 200 -endpoint_path_count 1 \
@@ -85,6 +86,10 @@ proc eco_path_cells {path_delay slack_max} {
       }
       set db_inst [sta::sta_to_db_inst $inst]
       if {$db_inst eq "NULL" || [[$db_inst getMaster] isSequential] || [string match hold* [$db_inst getName]]} {
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin ne "NULL" && [$db_pin getNet] ne "NULL" && [[$db_pin getNet] getSigType] eq "CLOCK"} {
         continue
       }
       dict set cells [get_full_name $inst] $inst
