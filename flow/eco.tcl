@@ -48,6 +48,24 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: $renamed port nets renamed after their ports"
 
+# Give each net that shares its name with a cell a name of its own
+# A Verilog netlist cannot declare a cell and a net of one name, and sign-off's power and IR read the netlist:
+# the tree stage named each port register trunk's buffers and nets alike (flow/port_clock.tcl).
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new_name "${name}_net"
+  while {[$block findNet $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "ECO: $renamed nets renamed apart from the cells of their names"
+
 # Swap a cell to the next faster threshold voltage
 # The kit's RVT, LVT and SLVT cells of one function and size share their layout, so a swap needs no new
 # placement or routing. The first master of each swapped cell is kept, so that a swap can be taken back.

@@ -11,3 +11,6 @@ closure_1_grt_platform,2026-12-25,0d564c9,global route with repair,-4.1,-0.023,n
 closure_1,2026-12-25,0d564c9,GDS and whole sign-off,-13.8,-0.078,1.9,0,0,23027,"14310 at the tree, 111 at global route",100,37.2,12648,92048,"SIGNOFF FAIL: setup -13.8 ps on 13 endpoints, clock slew 91 ps at TT, port skew 52 ps, 3 slew pins, scan port net names; IR 1.50%; see closure_1.rst"
 closure_1_eco,2026-12-26,3d56751,"ECO, GDS and whole sign-off",6.0,0.0,1.7,0,0,23027,"14310 at the tree, 111 at global route",100,37.2,12648,92048,"route of closure_1, then 215 threshold voltage swaps and port net names in the ECO stage; SIGNOFF FAIL on clock pin slew (91 ps at TT) and port skew (53.7 ps); IR 1.50%; see eco.rst"
 closure_1_eco_route,2026-12-26,9d789e3,ECO with buffering and detailed route,not run,not run,not run,not run,1015328 at 30% of the first pass,not run,11 in the ECO,stopped at 8,40.8,not measured,not measured,the router reopened every net; stopped; see eco.rst
+cts_noobs,2026-12-26,716b933,clock tree with repair (trial),-0.4,-0.0004,10.6,not run,not run,not run,10982 at the tree,not run,not run,not measured,not measured,"tree of closure_1's placement built with -no_obstruction_aware; estimated clock pins over 60 ps at TT 2 (59 before), worst 65.1 ps; see clock_tree.rst"
+cts_clusters,2026-12-26,716b933,clock tree with repair (trial),-1.2,-0.0021,-57.6,not run,not run,not run,"375, then RSZ-0064",not run,not run,not measured,not measured,"-sink_clustering_size 12 -sink_clustering_max_diameter 30: gated trees unchanged (worst clock pin 139.3 ps estimated), hold repair stopped; see clock_tree.rst"
+closure_2_first_taps,2026-12-26,ef8f163,global route with repair (stopped),0.0,not measured,-29.1,0,not run,not run,"RSZ-0064 at the tree (-74.8 ps), about 700 at global route before the stop",not run,not run,not measured,not measured,"port register taps on the upper tree nets slowed the register tree; stopped at global route's hold repair; see clock_tree.rst"
