@@ -77,6 +77,8 @@ export HOLD_SLACK_MARGIN = 15
 export PTA_ECO_HOLD_MARGIN = 5
 # Hold paths under this slack (ps) on the extraction get slower threshold voltages where setup can spare them.
 export PTA_ECO_HOLD_TARGET = 0
+# Clock cells that the ECO speeds up by threshold voltage, named by the port skew check on run closure_2.
+export PTA_ECO_FASTER_CLOCK_CELLS = port_clock_1 port_clock_1_trunk
 export TNS_END_PERCENT = 100
 
 # Slew repair aims 20% under Liberty's 320 ps, because extracted wires gave up to 16% more slew than the

@@ -158,6 +158,22 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "ECO: $slew_swapped drivers of slew violators swapped to a faster threshold voltage"
 
+# Speed up the clock cells that the project's port skew check names
+# The tree stage aims each late group of port registers at the mean on placement estimates; on the routed design
+# of run closure_2 the check found the event queue's read pointer 0.7 ps over its 30 ps at SS (0.5 at TT and FF),
+# on the trunk port_clock_1. Its two buffers one threshold voltage faster take it to 22.7, 22.9 and 25.2 ps on the
+# same wires, and hold from the read pointer from 29.7 to 25.2 ps. A cell that is not found stops the stage.
+set clock_swapped 0
+foreach name $::env(PTA_ECO_FASTER_CLOCK_CELLS) {
+  set inst [get_cells -quiet $name]
+  if {$inst eq ""} {
+    error "ECO: no cell $name to speed up"
+  }
+  incr clock_swapped [eco_faster $inst]
+}
+puts [format "ECO: %d clock cells of port register trunks on a faster threshold voltage, setup %.1f ps, hold %.1f ps" \
+  $clock_swapped [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
 # Slow down the cells of failing hold paths where setup can spare it
 # Hold repair at global route leaves its margin on estimated wires; where the extracted design still misses hold,
 # the cells of the path (flops and hold buffers left out) go to the next slower threshold voltage, one at a
