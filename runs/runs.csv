@@ -14,3 +14,5 @@ closure_1_eco_route,2026-12-26,9d789e3,ECO with buffering and detailed route,not
 cts_noobs,2026-12-26,716b933,clock tree with repair (trial),-0.4,-0.0004,10.6,not run,not run,not run,10982 at the tree,not run,not run,not measured,not measured,"tree of closure_1's placement built with -no_obstruction_aware; estimated clock pins over 60 ps at TT 2 (59 before), worst 65.1 ps; see clock_tree.rst"
 cts_clusters,2026-12-26,716b933,clock tree with repair (trial),-1.2,-0.0021,-57.6,not run,not run,not run,"375, then RSZ-0064",not run,not run,not measured,not measured,"-sink_clustering_size 12 -sink_clustering_max_diameter 30: gated trees unchanged (worst clock pin 139.3 ps estimated), hold repair stopped; see clock_tree.rst"
 closure_2_first_taps,2026-12-26,ef8f163,global route with repair (stopped),0.0,not measured,-29.1,0,not run,not run,"RSZ-0064 at the tree (-74.8 ps), about 700 at global route before the stop",not run,not run,not measured,not measured,"port register taps on the upper tree nets slowed the register tree; stopped at global route's hold repair; see clock_tree.rst"
+closure_2,2026-12-26,a27302e,"tree, route, ECO, GDS and whole sign-off",0.4,0.0,1.7,0,0,22743,"14419 at the tree, 890 at global route",99,39.2,12678,92354,"tree without macro avoidance, leaf buffers at their flops, port register trunks; ECO and final at c846ded; SIGNOFF FAIL only on two pending rows whose misses were gone (clock slew 36.4 ps at TT, port skew 47.0 ps); own port skew check 30.7 ps at SS against 30; see closure_2.rst"
+closure_2_eco,2026-12-26,153fe36,"ECO, GDS and whole sign-off",0.4,0.0,1.7,0,0,22743,"14419 at the tree, 890 at global route",99,39.2,12678,92354,"route of closure_2, ECO with the port register trunk port_clock_1 one threshold voltage faster; SIGNOFF PASS; own checks pass, port skew 22.7/22.9/25.2 ps at SS/TT/FF; IR 1.50%; see closure_2.rst"

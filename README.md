@@ -13,9 +13,13 @@ is one flat block on ASAP7 at 1.0625 GHz (941 ps) with ten SRAM macros.
 The picture shows the signal wires of the routed design of run `closure_1`
 (flow inputs of commit 0d564c9, `runs/closure_1.rst`): the four reorder
 macros in the two west columns, the picture state and flow table way 1 in
-column 3, and the flow state and way 0 on the east edge. The same run's
-pictures of the placed design, the clock tree, the global route congestion
-and the IR drop of each rail are in `doc/` (`make pictures` draws them).
+column 3, and the flow state and way 0 on the east edge. Run `closure_2`
+kept that placement and rebuilt the clock tree and the routing. The routed
+design, the clock tree and sign-off's IR map of each rail of its signed-off
+layout (run `closure_2_eco`, ECO at commit 153fe36; the pictures' titles say
+`closure_2`) and its global route congestion are in `doc/` (`routed.png`,
+`clock.png`, `ir_VDD.png`, `ir_VSS.png`, `congestion.png`); `doc/placed.png`
+and `doc/layout.png` are of run `closure_1` (`make pictures` draws them).
 
 ## RTL freeze
 
@@ -37,40 +41,39 @@ failing test.
 
 ## Targets and results
 
-The latest sign-off run is `closure_1_eco`: the flow ran at commit 0d564c9
-from synthesis to the routed design (`runs/closure_1.rst`), the ECO stage
-and the final stage ran at commit 3d56751 (`runs/eco.rst`), and `make
-signoff` ran sign-off and the project's own checks on the result. Its verdict
-was SIGNOFF FAIL, and nothing is signed off. The clocks check failed on clock
-pin slew and port skew, and the routing, slack and electrical checks failed
-only on pending rows whose misses were gone, which are now removed. The
-misses that stand are in `signoff/pending` with their figures and causes,
-and `runs/signoff.csv` holds the run's figures.
+The latest sign-off run is `closure_2_eco`, and its verdict is SIGNOFF PASS
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record do not
+apply). The clock tree and routing ran with the flow inputs of commit a27302e
+on the placement of run `closure_1` (`runs/closure_2.rst`, trials in
+`runs/clock_tree.rst`); the ECO and final stages ran at commit 153fe36, and
+`make signoff SIGNOFF_ARGS=--record` ran sign-off and the project's own
+checks on the result. `runs/signoff.csv` holds the run's figures. The release
+bars (`--release`) were not run.
 
-| Target (the specification's) | Limit | Measured (run `closure_1_eco`) | Status |
+| Target (the specification's) | Limit | Measured (run `closure_2_eco`) | Status |
 |---|---|---|---|
 | Clock | 941 ps (1.0625 GHz) | 941 ps | |
-| Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +6.0 ps at SS in func (+104.8 ps at TT, +153.5 ps at FF); +729 ps in shift | met |
-| Hold slack, routed, extracted, both modes | 0 | +1.7 ps (func, SS), +1.9 ps (FF) | met |
-| Router markers, DRC (kit deck), LVS (traced to pins) | none, clean | no marker; DRC clean on the 94 of 468 windows that the deck ran on; LVS clean, traced to the cells' pins (the kit has no LVS deck) | met |
-| Clock pin slew at TT | 60 ps | 91.3 ps, 46 of 13,241 pins over | open |
+| Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +0.4 ps at SS in func (+113.2 ps at TT, +155.9 ps at FF); +734 ps in shift | met |
+| Hold slack, routed, extracted, both modes | 0 | +1.7 ps (FF, both modes), +11.8 ps (SS) | met |
+| Router markers, DRC (kit deck), LVS (traced to pins) | none, clean | no marker; DRC and LVS clean (the kit has no LVS deck; sign-off traces the cells' pins) | met |
+| Clock pin slew at TT | 60 ps | 36.4 ps at worst | met |
 | Slew at SS | Liberty's 320 ps | no pin over | met |
 | Port buffers | every switching port | every port buffered | met |
-| Port registers against their mean arrival | 30 ps (project's check); sign-off's bar 47 ps | 70.1 ps at SS by the project's check (36 of 423 over); 53.7 ps by sign-off's | open |
-| Static IR drop at the power-virus power | 2.4% per rail | 1.46% (VDD), 1.50% (VSS, 10.5 mV) | met |
+| Port registers against their mean arrival | 30 ps (project's check); sign-off's bar 47 ps | 22.7 ps at SS, 22.9 ps at TT, 25.2 ps at FF by the project's check; 47.0 ps by sign-off's | met |
+| Static IR drop at the power-virus power | 2.4% per rail | 1.50% (10.48 mV, the worse rail) | met |
 | Static IR drop at 1.25 times that power | 3% per rail | 1.82% (VDD), 1.87% (VSS) (`make ir-report`, by linear scaling) | met |
-| Power, power-virus window | | 143.0 mW: SRAMs 112.9 mW (Liberty views, an estimate), clock 9.8, sequential 8.9, combinational 11.4, leakage 1.4 mW | |
+| Power, power-virus window | | 143.3 mW: SRAMs 112.9 mW (Liberty views, an estimate), clock 10.1, sequential 8.9, combinational 11.4, leakage 1.4 mW | |
 | Die area (the outline at the RTL freeze) | 45,350 um2 | 45,349.6 um2 (174.96 x 259.20 um) | met |
 | Descriptor rate | one every 3 cycles | 3.000 cycles per descriptor | met |
 | Beat rate | one per cycle | 1.000 cycles per beat | met |
 | Flow-state loop, E to model write-back | 6 and 10 cycles | 5 and 10 cycles, worst of every descriptor of every run (`make latency`) | met |
-| Cells | 100,000 at most at synthesis | 74,013 at synthesis, 92,048 placed | met |
-| SLVT share | 32% of cells | 8.4% routed (project's check) | met |
+| Cells | 100,000 at most at synthesis | 74,013 at synthesis, 92,354 placed | met |
+| SLVT share | 32% of cells | 8.3% routed (project's check) | met |
 | Utilization at floorplan | 54%, upright 3:2 | 54.16%, core 170.64 x 254.88 um | met |
 | Scan | 16 chains of at most 1,000 flops | 16 chains, longest 877, all shift (project's check) | met |
 | Four-state reset | no unknown control output | none (project's check, synthesized and routed netlists) | met |
-| Bench runs, gate-level runs | all pass | 12 of 12 on RTL; 24 of 24 gate-level items | met |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 in run `closure_1_eco` (survivors: a `pta_reorder` compare and the unpacker reset value, the latter proved equivalent by `make mutant-proofs`) | met |
+| Bench runs, gate-level runs | all pass | 16 of 16 bench items; 24 of 24 gate-level items | met |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors: a `pta_reorder` compare and the unpacker reset value, the latter proved equivalent by `make mutant-proofs`) | met |
 | Coverage | 90% of lines and branches | 99.78% and 99.33% | met |
 
 ## Status
@@ -79,17 +82,24 @@ Closed since the first sign-off, each by a run recorded in `runs/`:
 
 - Setup at SS. The first sign-off missed by 94 ps on SRAM write data. Each
   SRAM's clock buffer now stands at its pin, the power grid leaves M3 and M4
-  pin access free, and global routing reserves M2 and M3 for pin access, so
-  the routed design missed by 13.8 ps on 13 endpoints, and threshold voltage
-  swaps in the ECO stage closed those.
-- Router markers. Stacked SRAMs now have a 2.16 um channel, and the
-  floorplan check fails without one (`macro_stack_gaps`, seen to fail on the
-  damaged floorplan of `make flow-floorplan-check-bad`).
-- Detailed routing took 1 h 40 min and 37 GB on 8 threads, against 2 h 53
-  min and about 40 GB. The grid now takes 14% of M5 and M6 tracks
-  (19% and 47% before) and 47 via stacks per 100 um2 (114 before), as
-  `make grid-tracks` measures. The first pass still takes 27 minutes and
-  33 GB, and is the longest step.
+  pin access free, and global routing reserves M2 and M3 for pin access;
+  threshold voltage swaps in the ECO stage close the last picoseconds
+  (+0.4 ps at SS in `closure_2_eco`, a thin margin).
+- Router markers. Stacked SRAMs have a 2.16 um channel, and the floorplan
+  check fails without one (`macro_stack_gaps`, seen to fail on the damaged
+  floorplan of `make flow-floorplan-check-bad`).
+- Clock pin slew at TT: 36.4 ps at worst (91.3 ps in `closure_1`). The tree
+  builder's macro avoidance had moved branch points of the gated trees up to
+  120 um from their flops; the tree is now built without it, and
+  `flow/clock_leaves.tcl` moves far leaf buffers to their flops.
+- Port register spread: 22.7, 22.9 and 25.2 ps at SS, TT and FF by the
+  project's check (70.1, 52.1 and 43.3 ps in `closure_1`), 47.0 ps by
+  sign-off's (53.7). `flow/port_clock.tcl` gives the late groups of port
+  registers trunks from higher in the tree, and the ECO stage speeds up the
+  one trunk that routing left 0.7 ps over (`runs/closure_2.rst`).
+- Detailed routing takes 1 h 39 min at a peak of 39 GB on 8 threads, against
+  2 h 53 min and about 40 GB at the first sign-off; the grid takes 14% of M5
+  and M6 tracks (`make grid-tracks`).
 - Data slew at SS, port buffers on the scan ports, and the scan port nets'
   names (ECO stage).
 - The fixed latencies have testbench probes on every descriptor of every run
@@ -99,35 +109,35 @@ Closed since the first sign-off, each by a run recorded in `runs/`:
 
 Open:
 
-- Clock pin slew at TT: 46 pins over 60 ps, the worst (91 ps) on a leaf of
-  the accumulate stage's gated tree, where the wire sets the slew. Larger
-  drivers on the 8 slow leaves in a trial ECO took the worst pin from 97 to
-  90 ps at SS only. The tree needs smaller leaf clusters there.
-- Port register spread: up to 70 ps from the mean at SS by the project's
-  check (30 ps), 53.7 ps by sign-off's (47 ps). The late registers are the
-  event queue's control flops behind `evt_tready` on a far leaf of the
-  register tree, which balances the gated trees with chains of delay
-  buffers. The port registers need leaves of their own.
-- Hold buffers: 14,310 at the clock tree, 4,410 of them on SRAM inputs and
-  5,136 on scan inputs (`runs/hold_buffers.rst`). The SRAM clock buffers,
-  fed two tree levels above the leaf, still clock most SRAMs after their
-  launch flops (the sequence state SRAM by 40 ps at SS), because the wire
-  from the upper tree net to the pin is long.
+- Hold buffers: 14,419 at the clock tree and 890 more at global route
+  (14,310 and 111 in `closure_1`). Most SRAMs are still clocked after their
+  launch flops (`runs/hold_buffers.rst`, measured on `closure_1`); launch
+  flops at the macro pins were not tried.
+- Thin margins: setup +0.4 ps at SS, hold +1.7 ps at FF, sign-off's port
+  skew 47.0 ps against its 47 ps.
+- The port register taps aim on placement estimates with the flow's own
+  measure (late arrival at the slow corner), which differs from the check's
+  (midpoint of early and late at each corner) by up to 11 ps on the trunks,
+  and one trunk needed the ECO's swap, named in `flow/config.mk`
+  (`PTA_ECO_FASTER_CLOCK_CELLS`) from this run's check: a new tree needs
+  the list read again.
+- The ECO stage's own timing reads a SPEF written before it renames the nets
+  that share a cell's name, so on those 16 trunk nets its figures were wrong
+  (hold -26.7 ps where sign-off found +1.7 ps); sign-off judged the result.
 - The ECO stage cannot route: a detailed route after buffering reopened the
   whole design (a million markers, 41 GB), so it swaps threshold voltages
   only (`runs/eco.rst`).
 - IR hot spots: both rails peak at the east SRAM column (sequence state,
   timing state, way 0), 10.5 mV, not at the realigner, unpacker and reorder
-  banks. They have not been cleared.
+  banks. The floorplan's IR estimate shows M8 and M9 setting most of that
+  drop, at the deck's densest already; doubled M6 and M7 over the column took
+  5% off in a trial (`runs/ir_hot_spots.rst`). They have not been cleared.
 - The wire RC correlation has run at global route and at the final stage
   (`runs/rc_correlation.rst`), and its setup margin has not been put into
   the flow.
-- Hand-off views: `make handoff` built every view from the routed design
-  of run `closure_1_eco` and each view's check passed; the small views are
-  in `handoff/`. They carry the misses above.
 - The slot flag copies of the design review's worst path were not made,
   because the path report no longer shows the slot flag as the cause.
-- Release 1.0 is not made, because sign-off does not pass.
+- Release 1.0 is not made: the run with the release bars had not ended when these figures were written, and the IR hot spots of the requirements are not cleared.
 
 The design is flat, so flat timing across a hierarchy does not apply. ASAP7
 has no antenna rules and its technology LEF states no current density limit,
@@ -162,12 +172,12 @@ included, checks that the committed power sources match the floorplan, runs
 `signoff run signoff/pta_slice.toml` in full (both modes, all corners,
 extracted parasitics) and then the project's own checks on the routed design
 (scan shift, four-state reset, SLVT share, floorplan and scan targets, port
-register spread and its bad input). Its stage times in the runs of `closure_1`,
-on 8 threads, add up to about 3 h 15 min from a clean checkout: detailed
-routing 1 h 40 min at a peak of 37 GB, global routing 17 min, the clock tree
-with its repair 10 min, placement 15 min, the ECO stage 4 min, the final
-stage 7 min and sign-off 25 min. They were measured stage by stage, not
-as one clean run. Add `SIGNOFF_ARGS=--record` after a change that moves the main
+register spread and its bad input). Its stage times, on 8 threads, add up to
+about 3 h 20 min from a clean checkout: detailed routing 1 h 39 min at a peak
+of 39 GB, global routing 17 min and the clock tree with its repair 16 min
+(run `closure_2`), placement 15 min (run `closure_1`), the ECO stage 5 min,
+the final stage 10 min and sign-off 22 min (run `closure_2_eco`). They were
+measured stage by stage, not as one clean run. Add `SIGNOFF_ARGS=--record` after a change that moves the main
 figures, and commit `runs/signoff.csv`. Make `build/` a link to a folder with
 room for the flow (about 10 GB) before you start.
 
