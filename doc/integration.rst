@@ -186,9 +186,11 @@ Status
 ------
 
 ``make handoff`` built every view from the routed design of run
-``closure_1_eco``, with sign-off's SPEF of each corner, and every view's
-check passed. The small views are in ``handoff/`` with ``MANIFEST.txt``; the
-GDS, netlists and SPEF are in ``build/handoff``. The block is not signed off:
-clock pin slew at TT and the port register spread miss their limits, as the
-README says, and the port register spread bears on the port budgets above.
-Reading the SPEF left 1,084 drivers unannotated, which were not looked into.
+``closure_2_eco``, which sign-off passes, with sign-off's SPEF of each
+corner, and every view's check passed. The small views are in ``handoff/``
+with ``MANIFEST.txt``; the GDS, netlists and SPEF are in ``build/handoff``.
+The port registers lie within 22.7 ps (SS), 22.9 ps (TT) and 25.2 ps (FF)
+of their mean clock arrival by the project's check, and within 47.0 ps by
+sign-off's measure. Setup at SS (+0.4 ps) and hold at FF (+1.7 ps) leave
+thin margins for flat timing at the chip top. Reading the SPEF left 1,082
+drivers unannotated, which were not looked into.

@@ -106,6 +106,9 @@ Closed since the first sign-off, each by a run recorded in `runs/`:
   in CI, each seen to fail on a delayed copy of the design.
 - The power-virus run mixes all six pixel formats, and sign-off judges power
   and IR over its window (`runs/power_virus.rst`).
+- Hand-off views: `make handoff` built every view from the signed-off layout
+  of run `closure_2_eco`, and each view's check passed; the small views are
+  in `handoff/` and the integration notes in `doc/integration.rst`.
 
 Open:
 
