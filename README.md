@@ -47,8 +47,10 @@ apply). The clock tree and routing ran with the flow inputs of commit a27302e
 on the placement of run `closure_1` (`runs/closure_2.rst`, trials in
 `runs/clock_tree.rst`); the ECO and final stages ran at commit 153fe36, and
 `make signoff SIGNOFF_ARGS=--record` ran sign-off and the project's own
-checks on the result. `runs/signoff.csv` holds the run's figures. The release
-bars (`--release`) were not run.
+checks on the result. `runs/signoff.csv` holds the run's figures. Release 1.0 is this layout with
+the repository at commit 0bee46f: `signoff run signoff/pta_slice.toml
+--release` gave SIGNOFF PASS on it, 29 checks passed and the recorded figures
+compared (`runs/release_1_0.rst`). The IR hot spots below are not cleared.
 
 | Target (the specification's) | Limit | Measured (run `closure_2_eco`) | Status |
 |---|---|---|---|
@@ -140,7 +142,6 @@ Open:
   the flow.
 - The slot flag copies of the design review's worst path were not made,
   because the path report no longer shows the slot flag as the cause.
-- Release 1.0 is not made: the run with the release bars had not ended when these figures were written, and the IR hot spots of the requirements are not cleared.
 
 The design is flat, so flat timing across a hierarchy does not apply. ASAP7
 has no antenna rules and its technology LEF states no current density limit,
