@@ -18,8 +18,8 @@ Sensitivity
 To find which layer sets that drop, the project's own static IR estimate on
 the floorplan (``flow/ir_estimate.tcl``: OpenROAD's power-grid analysis, the
 bump feed points, the specification's SRAM power and the netlist's logic
-power spread over the free sites) was run on the floorplan of the flow run of
-commit ``a27302e`` with one layer's resistance cut to a tenth at a time
+power spread over the free sites) was run on the floorplan that the flow built
+with the inputs of commit ``0d564c9`` (unchanged since), with one layer's resistance cut to a tenth at a time
 (``set_layer_rc`` for M1 to M7 and the vias, the database's sheet resistance
 for M8 and M9). The script that scaled them was a copy kept outside the
 repository, run once; the figures are these:
