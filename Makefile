@@ -36,11 +36,12 @@ help:
 	@echo "make activity      lane and SRAM activity of the power-virus window, with a hand estimate of cell power (activity-bad: its bad inputs)"
 	@echo "make latency       every bench run with probes on the flow-state loop and E to write-back latencies"
 	@echo "make latency-bad   the latency probes on delayed copies of the design, which must fail"
-	@echo "make synth | floorplan | ci-place | place | cts | route | eco | final"
+	@echo "make synth | floorplan | ci-place | place | cts | route | grid | eco | final"
 	@echo "make early         sign-off's early checks on the globally placed database"
 	@echo "make placed-checks the project's own checks of the placed design"
 	@echo "make checks        the project's scan shift, four-state reset and SLVT checks (checks-bad: their bad inputs)"
 	@echo "make grid-tracks   the routing tracks and vias that the power grid takes, by layer"
+	@echo "make grid-wires    the signal nets whose wires the grid stage changed, against its list (grid-wires-bad: its bad input)"
 	@echo "make sources       write the bump array's power sources from the floorplan"
 	@echo "make signoff       every result to GDS, the whole sign-off run and the project's own checks"
 	@echo "make ir-report     static IR drop by unit and region from sign-off's tables, at 1x and 1.25x (ir-report-bad: its bad input)"
@@ -136,7 +137,7 @@ ir-report-bad:
 	else echo "Bad input: the IR report failed a 25 mV drop, as it should"; fi
 
 # Whole sign-off
-SIGNOFF_OWN_CHECKS = checks-final final-floorplan-check checks-port-skew checks-port-skew-bad
+SIGNOFF_OWN_CHECKS = checks-final final-floorplan-check checks-port-skew checks-port-skew-bad grid-wires grid-wires-bad
 SIGNOFF_ARGS ?=
 # Every result is rebuilt as far as the GDS, then sign-off runs in full and the project's own checks follow.
 # The recipe runs every check before it fails, so that one run lists every miss.

@@ -65,6 +65,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PTA_ROOT)/flow/grt_setup.tcl
 
+# Power straps added on the routed design
+# Sign-off's power-virus map put the worst drop at the eastern SRAM column, where the M8 straps carry the SRAM
+# current sideways from the last bump column at the deck's densest. Added M6 pairs between the core pairs over
+# the eastern two columns took it from 10.2 to 7.9 mV (VDD) on the routed layout of run closure_2_eco
+# (runs/ir_hot_spots.rst). Signal nets within the spacing (um) of an added strap are rerouted.
+export PTA_GRID_ADDED_PAIRS = 3
+export PTA_GRID_SPACING = 0.1
+
 # Timing repair
 # The hold margin covers the gap between placement estimates and extracted parasitics, and the few picoseconds
 # by which flat timing at the chip top reads worse than the block alone.

@@ -6,7 +6,7 @@ exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exi
   [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_3_grid.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -4,6 +4,7 @@ PTA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(PTA_ROOT)/build/flow
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pta_slice/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/pta_slice/base
 NUM_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 and DFFLQx4 have no
@@ -17,14 +18,15 @@ FLOW_MAKE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Stages in order
-FLOW_STAGES = synth floorplan ci-place place cts route eco final
+FLOW_STAGES = synth floorplan ci-place place cts route grid eco final
 flow-after = $(if $(filter $(1),$(firstword $(2))),$(wordlist 2,99,$(2)),$(call flow-after,$(1),$(wordlist 2,99,$(2))))
 FLOW_BEFORE_floorplan = synth
 FLOW_BEFORE_ci-place = floorplan
 FLOW_BEFORE_place = ci-place
 FLOW_BEFORE_cts = place
 FLOW_BEFORE_route = cts
-FLOW_BEFORE_eco = route
+FLOW_BEFORE_grid = route
+FLOW_BEFORE_eco = grid
 FLOW_BEFORE_final = eco
 
 # Settings that each stage reads
@@ -47,6 +49,7 @@ FLOW_VARS_cts = $(call flow-stage-vars,cts) PTA_SRAM_CLOCK_LEVELS PTA_MACRO_HALO
   PTA_CLOCK_LEAF_LINK PTA_PORT_CLOCK_WINDOW PTA_PORT_CLOCK_LEVELS \
   PTA_PORT_CLOCK_BIAS
 FLOW_VARS_route = $(call flow-stage-vars,grt route)
+FLOW_VARS_grid = $(call flow-stage-vars,grt route) PTA_GRID_ADDED_PAIRS PTA_GRID_SPACING
 FLOW_VARS_eco = $(call flow-stage-vars,grt route) PTA_ECO_HOLD_MARGIN PTA_ECO_HOLD_TARGET \
   PTA_ECO_FASTER_CLOCK_CELLS RCX_RULES
 FLOW_VARS_final = $(call flow-stage-vars,final)
@@ -54,6 +57,7 @@ FLOW_VARS_final = $(call flow-stage-vars,final)
 # Further inputs that no setting names
 FLOW_FILES_synth = $(FLOW_STAMPS)/tools.txt /opt/signoff/sdc.tcl $(PTA_ROOT)/flow/synth_report.tcl
 FLOW_FILES_floorplan = $(wildcard $(PTA_ROOT)/flow/floorplan.mk)
+FLOW_FILES_grid = $(PTA_ROOT)/flow/grid.tcl $(PTA_ROOT)/flow/columns.tcl
 FLOW_FILES_eco = $(PTA_ROOT)/flow/eco.tcl $(PTA_ROOT)/flow/eco_extract.tcl
 
 # ORFS steps of each stage
@@ -64,6 +68,7 @@ FLOW_STEPS_ci-place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 FLOW_STEPS_place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 FLOW_STEPS_cts = do-cts
 FLOW_STEPS_route = do-route
+FLOW_STEPS_grid = run RUN_SCRIPT=$(PTA_ROOT)/flow/grid.tcl RUN_LOG_NAME_STEM=5_3_grid
 FLOW_STEPS_eco = run RUN_SCRIPT=$(PTA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 FLOW_STEPS_final = do-finish do-gds
 
@@ -126,8 +131,10 @@ $(FLOW_STAMPS)/%.done: $(FLOW_STAMPS)/%.digest
 # ci-place: global placement and scan stitching, as CI runs them
 # place: resizing, detailed placement and setup repair
 # cts, route: clock tree with timing repair, and routing
+# grid: M6 straps added over the eastern SRAM columns on the routed design, with the nets in their way
+#   rerouted (5_3_grid.odb from 5_3_fillcell.odb)
 # eco: port net names, and threshold voltage swaps for setup and slew on the extracted routed design, with no
-#   cell moved or added, which rewrite 5_route.odb from 5_3_fillcell.odb; final follows it, so make final and
+#   cell moved or added, which rewrite 5_route.odb from 5_3_grid.odb; final follows it, so make final and
 #   make signoff run it
 # final: fill, reports and GDS
 .PHONY: $(FLOW_STAGES) flow-force clean-flow

@@ -53,13 +53,19 @@ foreach net_name {VDD VSS} {
       set length [expr {max([$box getDX], [$box getDY])}]
       set direction [expr {[$box getDX] >= [$box getDY] ? "horizontal" : "vertical"}]
       set centre [expr {$direction eq "horizontal" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
-      dict lappend straps [list $net_name [[$box getTechLayer] getName] $direction $width] [list $centre $length]
+      # The grid stage's M6 straps start east of the core's west edge; they are listed apart, by where they start
+      set layer_name [[$box getTechLayer] getName]
+      set part "core"
+      if {$layer_name eq "M6" && [$box xMin] > [$core xMin] + $dbu} {
+        set part "from x [microns [$box xMin]]"
+      }
+      dict lappend straps [list $net_name $layer_name $direction $width $part] [list $centre $length]
     }
   }
 }
 set strap_entries {}
 dict for {key boxes} $straps {
-  lassign $key net_name layer direction width
+  lassign $key net_name layer direction width part
   set centres [lsort -integer -unique [lmap box $boxes {lindex $box 0}]]
   set steps {}
   foreach a [lrange $centres 0 end-1] b [lrange $centres 1 end] {
@@ -79,7 +85,7 @@ dict for {key boxes} $straps {
   }
   set length [tcl::mathop::+ 0 {*}[lmap box $boxes {lindex $box 1}]]
   lappend strap_entries "\{\"net\": \"$net_name\", \"layer\": \"$layer\", \"direction\": \"$direction\",\
-    \"width\": [microns $width], \"tracks\": [llength $centres], \"pitch\": [microns $pitch],\
+    \"width\": [microns $width], \"part\": \"$part\", \"tracks\": [llength $centres], \"pitch\": [microns $pitch],\
     \"length\": [microns $length]\}"
 }
 set via_entries [lmap {key count} $vias {

@@ -104,10 +104,15 @@ def main():
                    [[index, bump["net"], f"{bump['x']:.3f}", f"{bump['y']:.3f}", bump["feed_points"]]
                     for index, bump in enumerate(grid["bumps"])])
     lines += ["", f"Supply pins: {pins.get('VDD', 0)} VDD and {pins.get('VSS', 0)} VSS straps on M9.", ""]
-    straps = sorted(grid["straps"], key=lambda entry: (int(entry["layer"][1:]), entry["net"], -entry["tracks"]))
-    lines += table(["layer", "net", "direction", "width um", "straps", "common pitch um", "length um"],
-                   [[entry["layer"], entry["net"], entry["direction"], f"{entry['width']:.3f}", entry["tracks"],
-                     f"{entry['pitch']:.3f}", f"{entry['length']:.0f}"] for entry in straps])
+    straps = sorted(grid["straps"], key=lambda entry: (int(entry["layer"][1:]), entry["part"] != "core", entry["net"],
+                                                       -entry["tracks"]))
+    lines += table(["layer", "net", "direction", "width um", "part", "straps", "common pitch um", "length um"],
+                   [[entry["layer"], entry["net"], entry["direction"], f"{entry['width']:.3f}", entry["part"],
+                     entry["tracks"], f"{entry['pitch']:.3f}", f"{entry['length']:.0f}"] for entry in straps])
+    added = [entry for entry in straps if entry["part"] != "core"]
+    if added:
+        lines += ["", "The straps whose part gives a start were added by the grid stage (flow/grid.tcl) between the "
+                  "core's M6 pairs over the eastern SRAM columns; the core's own straps span the core."]
     lines += [""]
     vias = sorted(grid["vias"], key=lambda entry: (int(entry["layers"].split("-")[0][1:]), entry["net"]))
     lines += table(["vias", "net", "count"], [[entry["layers"], entry["net"], entry["count"]] for entry in vias])

@@ -67,3 +67,29 @@ rc-correlation:
 	$(MAKE) --no-print-directory rc-correlation-grt
 	$(MAKE) --no-print-directory rc-correlation-final
 	$(MAKE) --no-print-directory rc-correlation-fit
+
+# Signal wires that the grid stage changed, against the nets it lists as rerouted
+# grid-wires-bad takes the first net off the list, so that its changed wires must make the comparison fail.
+GRID_WIRES_OUT = $(REPORTS_OUT)/grid_wires
+GRID_WIRES_LIST = $(FLOW_REPORTS)/5_3_grid_rerouted.txt
+grid-wires-run = GRID_BEFORE=$(FLOW_RESULTS)/5_3_fillcell.odb GRID_AFTER=$(FLOW_RESULTS)/5_3_grid.odb GRID_LIST=$(1) \
+  openroad -no_init -no_splash -threads 1 -exit -python $(PTA_ROOT)/flow/grid_wires.py
+
+.PHONY: grid-wires grid-wires-bad
+grid-wires:
+	$(call reports-need,$(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_3_grid.odb $(GRID_WIRES_LIST),Grid wires)
+	@mkdir -p $(GRID_WIRES_OUT)
+	$(call grid-wires-run,$(GRID_WIRES_LIST)) $(call reports-log,$(GRID_WIRES_OUT)/grid_wires.log)
+
+grid-wires-bad:
+	$(call reports-need,$(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_3_grid.odb $(GRID_WIRES_LIST),Grid wires)
+	@mkdir -p $(GRID_WIRES_OUT)
+	tail -n +2 $(GRID_WIRES_LIST) > $(GRID_WIRES_OUT)/short_list.txt
+	@if $(call grid-wires-run,$(GRID_WIRES_OUT)/short_list.txt) > $(GRID_WIRES_OUT)/grid_wires_bad.log 2>&1; then \
+	  echo "Grid wires: the comparison passed with a rerouted net left off the list"; exit 1; \
+	else \
+	  grep -q "changed but not listed" $(GRID_WIRES_OUT)/grid_wires_bad.log && \
+	    grep -qxF "  changed, not listed: $$(head -1 $(GRID_WIRES_LIST))" $(GRID_WIRES_OUT)/grid_wires_bad.log || \
+	    { echo "Grid wires: the comparison failed, but not on the net left off"; cat $(GRID_WIRES_OUT)/grid_wires_bad.log; exit 1; }; \
+	  echo "Grid wires: the comparison failed on the net left off the list, as it must"; \
+	fi

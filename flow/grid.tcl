@@ -1,0 +1,252 @@
+# Power straps over the eastern SRAM columns
+
+source [file join [file dirname [info script]] columns.tcl]
+
+# Return the boxes on a layer of a routed net, as {xmin ymin xmax ymax} in database units: wires with their
+# end extensions, via pads and the router's patches
+# The decoder gives a patch's offsets only through references, which Tcl cannot pass, so a patch counts as a
+# square of 0.2 um around its point, above the size of a minimum-area patch on M6.
+proc grid_net_boxes {net layer_name} {
+  set patch 100
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode == $::odb::dbWireDecoder_JUNCTION} {
+      set previous [$decoder getPoint]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      set layer [$decoder getLayer]
+      if {$previous ne {} && [$layer getName] eq $layer_name} {
+        set half [expr {[$layer getWidth] / 2}]
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        lappend boxes [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+      }
+      set previous $point
+    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lassign $previous x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      set layer [$decoder getLayer]
+      if {$previous ne {} && [$layer getName] eq $layer_name} {
+        lassign $previous x y
+        lappend boxes [list [expr {$x - $patch}] [expr {$y - $patch}] [expr {$x + $patch}] [expr {$y + $patch}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Return the block via that pdngen placed where a strap of the lower layer crosses one of the upper layer,
+# for the given crossing size in database units
+proc grid_crossing_via {net lower upper width height} {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      set bounds [$via getBBox]
+      if {[[$via getBottomLayer] getName] eq $lower && [[$via getTopLayer] getName] eq $upper &&
+          [$bounds getDX] == $width && [$bounds getDY] == $height} {
+        return $via
+      }
+    }
+  }
+  error "Grid: no $lower to $upper via of [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um on [$net getName]"
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [$tech findLayer M6]
+
+# Take the region from the third SRAM column's west edge to the core grid's east end, up to the columns' top
+# The power-virus drop rose eastward from the last bump column over the third column to the fourth, where
+# the M8 straps carry the SRAM current sideways at the deck's densest; M6 added here carries it beside them.
+set columns [sram_columns]
+if {[llength $columns] != 4} {
+  error "Grid: [llength $columns] SRAM columns, where the floorplan has 4"
+}
+set region_left [expr {round([lindex $columns 2 0] * $dbu)}]
+set region_top [expr {round(max([lindex $columns 2 3], [lindex $columns 3 3]) * $dbu)}]
+set region_bottom [[$block getCoreArea] yMin]
+puts [format "Grid: region from x %.3f um, y %.3f to %.3f um" [expr {$region_left / double($dbu)}] \
+  [expr {$region_bottom / double($dbu)}] [expr {$region_top / double($dbu)}]]
+
+# Collect the core straps of each rail
+foreach net_name {VDD VSS} {
+  foreach layer_name {M5 M6 M7} {
+    set straps($net_name,$layer_name) {}
+  }
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer_name [[$box getTechLayer] getName]
+      if {$layer_name in {M5 M6 M7}} {
+        lappend straps($net_name,$layer_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Place the added straps between the core M6 pairs, each rail's beside its own core strap, over the region
+set added_pairs $::env(PTA_GRID_ADDED_PAIRS)
+set strap_width 288
+set core_rows {}
+foreach strap $straps(VDD,M6) {
+  lassign $strap x0 y0 x1 y1
+  if {$y1 - $y0 == $strap_width && $x0 < $region_left} {
+    lappend core_rows $y0
+  }
+}
+set core_rows [lsort -integer $core_rows]
+set pitch [expr {[lindex $core_rows 1] - [lindex $core_rows 0]}]
+if {$pitch % ($added_pairs + 1) != 0} {
+  error "Grid: the M6 pitch of $pitch database units does not divide into [expr {$added_pairs + 1}]"
+}
+set step [expr {$pitch / ($added_pairs + 1)}]
+set bands {}
+foreach net_name {VDD VSS} {
+  foreach strap $straps($net_name,M6) {
+    lassign $strap x0 y0 x1 y1
+    if {$y1 - $y0 != $strap_width || $x0 >= $region_left} {
+      continue
+    }
+    for {set k 1} {$k <= $added_pairs} {incr k} {
+      set bottom [expr {$y0 + $k * $step}]
+      set top [expr {$bottom + $strap_width}]
+      if {$bottom >= $region_bottom && $top <= $region_top} {
+        lappend bands [list $net_name $region_left $bottom $x1 $top]
+      }
+    }
+  }
+}
+puts "Grid: [llength $bands] M6 straps to add, $added_pairs pairs between each core pair ([expr {$pitch / double($dbu)}] um)"
+
+# Find the signal nets with M6 shapes within the spacing of an added strap
+set spacing [expr {round($::env(PTA_GRID_SPACING) * $dbu)}]
+set reach_left [expr {$region_left - $spacing}]
+set reach_bottom [expr {$region_bottom - $spacing}]
+set reach_top [expr {$region_top + $spacing}]
+set reach_right [expr {[[$block getCoreArea] xMax] + $spacing}]
+set rerouted {}
+set examined 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr examined
+  set hit 0
+  foreach box [grid_net_boxes $net M6] {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx1 < $reach_left || $bx0 > $reach_right || $by1 < $reach_bottom || $by0 > $reach_top} {
+      continue
+    }
+    foreach band $bands {
+      lassign $band band_net x0 y0 x1 y1
+      if {$bx1 + $spacing > $x0 && $bx0 - $spacing < $x1 && $by1 + $spacing > $y0 && $by0 - $spacing < $y1} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      break
+    }
+  }
+  if {$hit} {
+    lappend rerouted $net
+  }
+}
+puts "Grid: [llength $rerouted] of $examined routed signal nets have M6 shapes in the added straps' way"
+set listing [open $::env(REPORTS_DIR)/5_3_grid_rerouted.txt w]
+foreach net $rerouted {
+  puts $listing [$net getName]
+}
+close $listing
+
+# Stop on a port pin in the way, which rerouting would not move
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      foreach band $bands {
+        lassign $band band_net x0 y0 x1 y1
+        if {[$box xMax] + $spacing > $x0 && [$box xMin] - $spacing < $x1 &&
+            [$box yMax] + $spacing > $y0 && [$box yMin] - $spacing < $y1} {
+          error "Grid: port [$bterm getName] lies in an added strap's way"
+        }
+      }
+    }
+  }
+}
+
+# Add the straps, with vias where they cross the rail's M7 and M5 straps
+set via_m7 [grid_crossing_via [$block findNet VDD] M6 M7 544 $strap_width]
+set via_m5 [grid_crossing_via [$block findNet VDD] M5 M6 120 $strap_width]
+set via_count 0
+foreach band $bands {
+  lassign $band net_name x0 y0 x1 y1
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  odb::dbSBox_create $swire $m6 $x0 $y0 $x1 $y1 STRIPE
+  set middle [expr {($y0 + $y1) / 2}]
+  foreach {layer_name via width} [list M7 $via_m7 544 M5 $via_m5 120] {
+    foreach strap $straps($net_name,$layer_name) {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx1 - $sx0 == $width && $sx0 >= $x0 && $sx1 <= $x1 && $sy0 <= $y0 && $sy1 >= $y1} {
+        odb::dbSBox_create $swire $via [expr {($sx0 + $sx1) / 2}] $middle STRIPE
+        incr via_count
+      }
+    }
+  }
+}
+puts "Grid: [llength $bands] straps and $via_count vias added"
+
+# Reroute the nets in the straps' way on their global routes
+foreach net $rerouted {
+  odb::dbWire_destroy [$net getWire]
+}
+set_propagated_clock [all_clocks]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_grid_drc.rpt -output_maze $::env(RESULTS_DIR)/grid_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "Grid: nets are left unrouted"
+}
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/5_3_grid_drc.rpt]} {
+  set violations [llength [regexp -all -inline -line {^violation type} [read [open $::env(REPORTS_DIR)/5_3_grid_drc.rpt]]]]
+}
+if {$violations > 0} {
+  error "Grid: the router left $violations violations"
+}
+puts "Grid: [llength $rerouted] nets rerouted with no violation"
+orfs_write_db $::env(RESULTS_DIR)/5_3_grid.odb
