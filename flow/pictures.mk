@@ -43,6 +43,8 @@ PICTURES_DIM_clock = 0.5
 PICTURES_RAILS = VDD VSS
 PICTURES_RAIL_VOLTS_VDD = $(PICTURES_SUPPLY)
 PICTURES_RAIL_VOLTS_VSS = 0
+# Top of the IR maps' colour scale in mV; empty for the worst drop of each map
+PICTURES_IR_TOP ?=
 
 .PHONY: pictures pictures-ir $(addprefix pictures-,$(PICTURES_VIEWS)) $(addprefix pictures-ir-,$(PICTURES_RAILS))
 
@@ -73,5 +75,6 @@ $(addprefix pictures-ir-,$(PICTURES_RAILS)): pictures-ir-%:
 	$(PICTURES_PYTHON) $(PICTURES_FLOW)/pictures.py ir --voltages $(PICTURES_SIGNOFF)/ir/$*.voltage.csv \
 	  --rail $* --rail-volts $(PICTURES_RAIL_VOLTS_$*) --supply $(PICTURES_SUPPLY) \
 	  --boxes $(PICTURES_WORK)/ir_$*.boxes --height $(PICTURES_HEIGHT) --colours $(PICTURES_COLOURS) \
+	  $(if $(PICTURES_IR_TOP),--top $(PICTURES_IR_TOP)) \
 	  --title "$* static IR drop of the power-virus run (sign-off ir/$*.voltage.csv), $(PICTURE_RUN)" \
 	  --output $(PICTURES_DIR)/ir_$*.png

@@ -321,9 +321,15 @@ def ir_picture(arguments):
         if not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
             raise PictureError(f"{names[index]} at ({x}, {y}) lies outside its box {box}")
 
-    # Level of each bin, from the worst drop in it
-    step = scale_step(millivolts.max())
-    levels = max(1, math.ceil(millivolts.max() / step - 1e-9))
+    # Level of each bin, from the worst drop in it, on a scale up to the worst drop or the given top
+    scale_top = millivolts.max()
+    if arguments.top is not None:
+        if arguments.top < millivolts.max():
+            raise PictureError(f"the worst drop of {millivolts.max():.2f} mV lies above the scale's top of "
+                               f"{arguments.top:g} mV")
+        scale_top = arguments.top
+    step = scale_step(scale_top)
+    levels = max(1, math.ceil(scale_top / step - 1e-9))
     colours = ramp(levels)
     columns = math.ceil((die[2] - die[0]) / arguments.bin)
     rows = math.ceil((die[3] - die[1]) / arguments.bin)
@@ -404,6 +410,8 @@ def main():
     ir.add_argument("--supply", type=float, required=True, help="supply voltage in V, which drops are shares of")
     ir.add_argument("--height", type=int, default=1150, help="height of the layout part in pixels")
     ir.add_argument("--bin", type=float, default=1.0, help="side of a heat map bin in um")
+    ir.add_argument("--top", type=float, default=None,
+                    help="top of the colour scale in mV, so that maps of two runs share one scale")
     for command in (layout, ir):
         command.add_argument("--boxes", required=True, help="frame, die and macros from the layout viewer")
         command.add_argument("--title", required=True)
