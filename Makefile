@@ -137,13 +137,18 @@ ir-report-bad:
 	else echo "Bad input: the IR report failed a 25 mV drop, as it should"; fi
 
 # Whole sign-off
-SIGNOFF_OWN_CHECKS = checks-final final-floorplan-check checks-port-skew checks-port-skew-bad grid-wires grid-wires-bad
+# The grid stage's wire check runs when the stage adds straps, and is reported as skipped when it adds none.
+GRID_ADDED_PAIRS := $(shell sed -n 's/^export PTA_GRID_ADDED_PAIRS *= *//p' $(PTA_ROOT)/flow/config.mk)
+GRID_OWN_CHECKS = grid-wires grid-wires-bad
+SIGNOFF_OWN_CHECKS = checks-final final-floorplan-check checks-port-skew checks-port-skew-bad \
+  $(if $(filter-out 0,$(GRID_ADDED_PAIRS)),$(GRID_OWN_CHECKS))
 SIGNOFF_ARGS ?=
 # Every result is rebuilt as far as the GDS, then sign-off runs in full and the project's own checks follow.
 # The recipe runs every check before it fails, so that one run lists every miss.
 signoff: final sources-check
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(if $(filter-out 0,$(GRID_ADDED_PAIRS)),,echo "Own checks skipped: $(GRID_OWN_CHECKS), since the grid stage adds no straps (PTA_GRID_ADDED_PAIRS = $(GRID_ADDED_PAIRS))";) \
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "Own check: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "Own check failed: $$target"; status=1; }; \

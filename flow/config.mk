@@ -67,11 +67,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(PTA_ROOT)/flow/grt_setup.tcl
 
 # Power straps added on the routed design
 # Sign-off's power-virus map put the worst drop at the eastern SRAM column, where the M8 straps carry the SRAM
-# current sideways from the last bump column at the deck's densest. Added M6 pairs between the core pairs over
-# the eastern two columns took it from 10.2 to 7.9 mV (VDD) on the routed layout of run closure_2_eco
-# (runs/ir_hot_spots.rst). Signal nets within the spacing (um) of an added strap are rerouted.
-export PTA_GRID_ADDED_PAIRS = 3
+# current sideways from the last bump column at the deck's densest. Three M6 pairs added between the core pairs
+# over the eastern two columns took it from 10.2 to 7.9 mV (VDD) in a trial of sign-off's IR script on the routed
+# layout of run closure_2_eco (runs/ir_hot_spots.rst). Signal nets within the spacing (um) of an added strap are
+# rerouted. The stage is off (0 pairs: the routed database passes on unchanged) until a run with 3 pairs has
+# routed cleanly and passed sign-off. Its detailed router runs on PTA_GRID_THREADS, pinned.
+export PTA_GRID_ADDED_PAIRS = 0
 export PTA_GRID_SPACING = 0.1
+export PTA_GRID_THREADS = 14
 
 # Timing repair
 # The hold margin covers the gap between placement estimates and extracted parasitics, and the few picoseconds

@@ -78,6 +78,18 @@ proc grid_crossing_via {net lower upper width height} {
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
+
+# With no pairs to add, the stage passes the routed database on unchanged
+set added_pairs $::env(PTA_GRID_ADDED_PAIRS)
+if {$added_pairs == 0} {
+  close [open $::env(REPORTS_DIR)/5_3_grid_rerouted.txt w]
+  puts "Grid: no straps to add; 5_3_grid.odb is 5_3_fillcell.odb"
+  orfs_write_db $::env(RESULTS_DIR)/5_3_grid.odb
+  exit
+}
+
+# The router runs on a thread count of its own, pinned so that the stage repeats exactly
+set_thread_count $::env(PTA_GRID_THREADS)
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set m6 [$tech findLayer M6]
@@ -114,7 +126,6 @@ foreach net_name {VDD VSS} {
 }
 
 # Place the added straps between the core M6 pairs, each rail's beside its own core strap, over the region
-set added_pairs $::env(PTA_GRID_ADDED_PAIRS)
 set strap_width 288
 set core_rows {}
 foreach strap $straps(VDD,M6) {
