@@ -1,67 +1,145 @@
-IR hot spots: what sets them
-============================
+IR hot spots: cause and clearing
+================================
+
+Before
+------
 
 Sign-off's IR map of the power-virus run on the layout of run
-``closure_1_eco`` (``make ir-report``) puts the worst drop of each rail at
-the eastern SRAM column (x = 156 to 173 um): 10.20 mV on VDD at the timing
-state SRAM, 10.07 mV at lookup way 0 and 9.94 mV at the sequence state SRAM,
-against 7.8 to 8.7 mV in the logic beside them. The bumps stand on the
-architecture's 50 um grid from 25 um inside the die's south-west corner, so
-the last bump column is at x = 125 um and the column at x = 175 um would lie
-on the die's edge. The segments that carry the most current in
-``ir/VDD.current.csv`` are M8 segments at x = 132.6 to 136.8 um (2.7 to
-4.0 mA): current leaves the bumps sideways, eastward on M8.
+``closure_2_eco`` (``make ir-report``, 20 x 20 um regions) puts the worst
+drop of each rail at the eastern SRAM column (x = 156 to 173 um), against
+7.8 to 8.6 mV in the logic beside it:
 
-Sensitivity
------------
+=============================  ==================  =========  =========
+Region (x, y in um)            Under it            VDD (mV)   VSS (mV)
+=============================  ==================  =========  =========
+160-180, 120-140               timing state SRAM   10.20      10.48
+160-180, 180-200               lookup way 0        10.07      10.38
+160-180, 40-60                 sequence state      9.94       9.99
+140-160, 160-180               logic               8.47
+140-160, 120-140               logic                          8.55
+100-120, 100-120               logic                          8.52
+=============================  ==================  =========  =========
 
-To find which layer sets that drop, the project's own static IR estimate on
-the floorplan (``flow/ir_estimate.tcl``: OpenROAD's power-grid analysis, the
-bump feed points, the specification's SRAM power and the netlist's logic
-power spread over the free sites) was run on the floorplan that the flow built
-with the inputs of commit ``0d564c9`` (unchanged since), with one layer's resistance cut to a tenth at a time
-(``set_layer_rc`` for M1 to M7 and the vias, the database's sheet resistance
-for M8 and M9). The script that scaled them was a copy kept outside the
-repository, run once; the figures are these:
+The requirements expected the hot spots at the realigner, unpacker and
+reorder banks beside the SRAMs; on this layout they are at the eastern
+column's SRAMs instead, whose own pins are the worst terminals. The bumps
+stand on the architecture's 50 um grid from 25 um inside the die's
+south-west corner, so the last bump column is at x = 125 um; the column at
+x = 175 um would lie 0.04 um outside the 174.96 um die. The segments that
+carry the most current in ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+are M8 segments at x = 132.6 to 139.8 um, up to 3.95 mA (VDD) and 3.51 mA
+(VSS): the SRAM current leaves the last bump column eastward on M8. ASAP7's
+technology LEF and its design rule manual state no current density limit,
+so these currents are reported and not judged.
 
-===========================  ===========  ===========
-Layer made 10 times better   VDD (mV)     VSS (mV)
-===========================  ===========  ===========
-none (the estimate as is)    12.94        14.73
-M8 and M9                    4.80         11.62
-M6                           8.80         11.93
-M7                           10.84        12.02
-V7 and V8                    11.42        13.13
-M4                           11.23        13.66
-M5                           12.18        13.16
-V4, V5 and V6                12.41        14.22
-===========================  ===========  ===========
+Sensitivity on the routed layout
+--------------------------------
 
-The M8 and M9 straps set most of the drop, M6 and M7 some of it. The M8 and
-M9 straps are 2.0 um wide with 1.0 um between them, a pair every 6.0 um: the
-technology LEF gives both layers a ``MAXWIDTH`` of 2.0 um and a spacing of
-1.0 um between wide straps on long runs, so no more metal fits on them.
+Sign-off's IR script of that run (OpenROAD's power-grid analysis with the
+run's instance powers and the committed bump feed points), copied outside
+the repository, was run again with one layer's resistance halved at a time
+on the routed database of ``closure_2_eco``. The copies and their changes
+are not in the repository; each ran once:
 
-A trial floorplan (a copy of the repository outside it, ``flow/pdn.tcl``
-with M6 and M7 pairs added halfway between the existing ones over the
-eastern SRAM column, three of each) took the estimate from 12.94 to
-12.29 mV on VDD and from 14.73 to 14.57 mV on VSS: 5%. It was not put into
-the flow.
+=====================================  ===========
+Layer with half its resistance         VDD (mV)
+=====================================  ===========
+none (sign-off's figure)               10.20
+M8 and M9                              6.92
+M8                                     7.63
+M9                                     9.32
+M6                                     9.33
+M4                                     9.55
+V7 and V8                              9.82
+M7                                     9.83
+V4, V5 and V6                          9.98
+M5                                     10.00
+M6 at a quarter                        8.28 (VSS 8.62)
+=====================================  ===========
 
-Reading
--------
+M8 sets most of the drop and M6 the next part. M8 and M9 cannot take more
+metal: their straps are 2.0 um wide, the technology LEF's largest width,
+with 1.0 um between them, the deck's spacing for long wide edges, a pair
+every 6.0 um. The die area is fixed by the specification. M6 can: the
+core's M6 pairs stand every 5.4 um, and the signal wiring over the eastern
+columns uses little of M6 (0.13 um of wire per um2 over column 4, 0.78 in
+the corridor beside it).
 
-With M8 and M9 at the densest the deck allows, the drop at the eastern
-column follows its distance from the last bump column. Added straps on M6
-and M7 there would take about 5% off it, not clear it. The hot spots stay as
-they are, and the figures stand: 1.46% (VDD) and 1.50% (VSS) at the
-power-virus power on run ``closure_1_eco``, 1.82% and 1.87% scaled to 1.25
-times, against 2.4% and 3%. What would clear them is a supply nearer the
-column, a bump column at the die's east edge or the array's origin moved,
-both fixed by the architecture, or a floorplan with that column further
-west, which was not tried. Spreading
-clock buffers was not tried: the map's worst terminals are the SRAMs'
-own pins.
+Added straps, trials
+--------------------
 
-Not run: sign-off on a layout with the added straps, and the sensitivity on
-the routed layout.
+With the same copied script, M6 straps of the core's width (0.288 um) were
+added to the routed database between its M6 pairs, each joined to its
+rail's M7 and M5 straps by the pdngen vias of those crossings, without
+moving the signal wires in their way (so the trials show the drop only):
+
+==============================================================  =========  =========
+Added M6 straps                                                 VDD (mV)   VSS (mV)
+==============================================================  =========  =========
+none                                                            10.20      10.48
+3 pairs between core pairs, x 117 to 172.6 um (columns 3, 4)     7.87       8.21
+3 pairs, x 100 to 172.6 um                                      7.84       8.09
+3 pairs, x 134.5 to 172.6 um                                    8.51
+3 pairs over column 4 only                                      9.52
+1 pair, x 117 to 172.6 um                                       9.07
+3 pairs broken where a signal wire is in the way                8.85       9.27
+==============================================================  =========  =========
+
+Three pairs from column 3's west edge take the east column below the
+logic beside it; starting further west adds little. Straps broken around
+the signal wires lose half the gain, so the signal nets in their way are
+rerouted instead.
+
+The grid stage
+--------------
+
+``flow/grid.tcl`` (stage ``grid``, between routing and the ECO) does this
+on the routed database: from column 3's west edge (x = 117.36 um) to the
+core grid's east end, and from the core's bottom to the columns' top
+(y = 216.48 um), it adds ``PTA_GRID_ADDED_PAIRS`` (3) M6 straps of each rail
+between the core pairs (a 1.35 um step) with vias to the rail's M7 and M5
+straps, removes the wires of the signal nets that come within
+``PTA_GRID_SPACING`` (0.1 um) of an added strap on M6, and routes them
+again with the detailed router, which keeps every other net's wires. It
+stops on an M6 port pin in the strap's way, on an unrouted net or on a
+router marker, and lists the rerouted nets in ``5_3_grid_rerouted.txt``.
+``make grid-wires`` compares every signal net's wires before and after the
+stage and fails when a net that is not on that list changed
+(``make grid-wires-bad`` takes one net off the list and must fail).
+
+Where the stage stands
+----------------------
+
+The stage has no routed result yet, and no sign-off has run on one. A
+first run of it on the routed database of ``closure_2_eco``, outside the
+repository on 8 threads (the script then did the same as now, less the list
+of rerouted nets and its own thread count), added 237 straps and 10,469
+vias and found 786 of 92,866 routed signal nets in the straps' way. The
+router kept the other nets' wires (its first 20% of the first pass ended
+with no marker), left 9,648 markers after the first pass (29.7 min, a peak
+of 38 GB) and 3,367 at 80% of the second, when a restart of the machine
+stopped it.
+
+The build was then remade from an empty folder with the committed inputs.
+Up to the first pass of detailed routing it repeats ``closure_2``: the
+tree stage's hold repair ended at -44.5 ps with setup at -0.1 ps, and the
+first pass left 22,743 markers, as in that run. Routing ran slower on this
+machine (the first pass alone 1 h 14 min, and the second at 40% after
+42 min, against 1 h 38 min for the whole route in ``closure_2``), so the
+grid stage could not run to its end and through sign-off within the
+session.
+
+So the committed flow has the stage off (``PTA_GRID_ADDED_PAIRS = 0``,
+which writes the routed database on unchanged, so that ``make signoff``
+builds the layout that sign-off and release 1.0 passed) until a run of it
+with three pairs has routed with no marker, kept timing closed and passed
+sign-off. That run, with ``PTA_GRID_ADDED_PAIRS = 3``, is what is open.
+The pass-through with no pairs has not been run either.
+
+Not tried
+---------
+
+Spreading clock buffers: before the grid stage the worst terminals were the
+SRAMs' own pins, not clock buffers. Moving buffers would mean building the
+clock tree and routing again, which also renews the port register trunks
+and the ECO's list of faster trunk cells.

@@ -133,10 +133,19 @@ Open:
   whole design (a million markers, 41 GB), so it swaps threshold voltages
   only (`runs/eco.rst`).
 - IR hot spots: both rails peak at the east SRAM column (sequence state,
-  timing state, way 0), 10.5 mV, not at the realigner, unpacker and reorder
-  banks. The floorplan's IR estimate shows M8 and M9 setting most of that
-  drop, at the deck's densest already; doubled M6 and M7 over the column took
-  5% off in a trial (`runs/ir_hot_spots.rst`). They have not been cleared.
+  timing state, way 0), 10.20 mV (VDD) and 10.48 mV (VSS), not at the
+  realigner, unpacker and reorder banks. On the routed layout, halving one
+  layer's resistance at a time shows M8 setting most of that drop and M6
+  the next part; M8 and M9 are at the deck's densest already. Added M6
+  straps over the two eastern columns (three pairs between each core pair)
+  took the worst drop to 7.87 mV (VDD) and 8.21 mV (VSS) in trials of
+  sign-off's IR script on that layout, outside the repository
+  (`runs/ir_hot_spots.rst`). The grid stage (`flow/grid.tcl`) adds those
+  straps on the routed design and reroutes the signal nets in their way,
+  but it has no routed result and no sign-off yet, so it is off in the
+  committed flow (`PTA_GRID_ADDED_PAIRS = 0` in `flow/config.mk`, which
+  passes the routed database on unchanged) and the hot spots have not been
+  cleared. Spreading clock buffers was not tried.
 - The wire RC correlation has run at global route and at the final stage
   (`runs/rc_correlation.rst`), and its setup margin has not been put into
   the flow.
@@ -171,8 +180,9 @@ shift, four-state reset, SLVT share) on the result, with each netlist check's
 bad input. It took 29 minutes on 15 cores while a detailed route ran beside
 it.
 
-`make signoff` rebuilds every result as far as the GDS, the ECO stage
-included, checks that the committed power sources match the floorplan, runs
+`make signoff` rebuilds every result as far as the GDS, the grid and ECO
+stages included (the grid stage adds no straps in the committed flow, and
+the grid wire checks are then reported as skipped), checks that the committed power sources match the floorplan, runs
 `signoff run signoff/pta_slice.toml` in full (both modes, all corners,
 extracted parasitics) and then the project's own checks on the routed design
 (scan shift, four-state reset, SLVT share, floorplan and scan targets, port
@@ -193,11 +203,12 @@ Other targets, which `make help` lists with the flow stages:
 | `make activity`, `make activity-bad` | Lane toggle rates, SRAM accesses per cycle and a hand estimate of cell power in the power-virus window |
 | `make mutant-proofs`, `make mutant-proofs-bad` | Formal equivalence of the surviving unpacker mutant, and a counterexample on an observable one |
 | `make grid-tracks` | Routing tracks and supply vias that the power grid takes, by layer |
+| `make grid-wires`, `make grid-wires-bad` | Signal nets whose wires the grid stage changed, against the nets it lists as rerouted, and the check failing with one rerouted net left off the list |
 | `make hold-report` | Hold buffers by endpoint class and SRAM clock arrivals against their flops (`HOLD_REPORT_STAGE`) |
 | `make rc-correlation` | Wire RC estimates against global route and extraction |
 | `make checks-port-skew`, `make checks-port-skew-bad` | Port registers against their mean arrival at SS, TT and FF, and the check failing on a delayed register |
 | `make ir-report`, `make ir-report-bad` | IR drop by unit and region from sign-off's tables, at the power-virus power and 1.25 times it, and the densest supply segments |
-| `make pictures` | Placed, routed, clock and congestion views and the IR map of each rail, about 1,200 pixels tall |
+| `make pictures` | Placed, routed, clock and congestion views and the IR map of each rail, about 1,200 pixels tall (`PICTURES_IR_TOP` fixes the top of the IR maps' scale, so that two runs' maps share it) |
 | `make handoff`, `make handoff-bad` | Hand-off views (LEF, GDS, Liberty at SS, TT and FF, netlists, SPEF, SDCs, scan description, supply) and their checks on bad inputs |
 | `make flow-floorplan-check-bad` | The floorplan check on a damaged floorplan, which must fail every listed check |
 
