@@ -103,9 +103,13 @@ straps, removes the wires of the signal nets that come within
 again with the detailed router, which keeps every other net's wires. It
 stops on an M6 port pin in the strap's way, on an unrouted net or on a
 router marker, and lists the rerouted nets in ``5_3_grid_rerouted.txt``.
-``make grid-wires`` compares every signal net's wires before and after the
-stage and fails when a net that is not on that list changed
-(``make grid-wires-bad`` takes one net off the list and must fail).
+A router patch counts as a 0.2 um square around its point, since the
+database's decoder gives a patch's size only by reference, which Tcl cannot
+take; a larger patch in a strap's way would be missed and would show as a
+router marker. ``make grid-wires`` compares every signal net's wires before
+and after the stage and fails when a net that is not on that list changed
+(``make grid-wires-bad`` takes one net off the list and must fail). Neither
+has run yet, for want of a grid result.
 
 Where the stage stands
 ----------------------
@@ -120,14 +124,16 @@ with no marker), left 9,648 markers after the first pass (29.7 min, a peak
 of 38 GB) and 3,367 at 80% of the second, when a restart of the machine
 stopped it.
 
-The build was then remade from an empty folder with the committed inputs.
-Up to the first pass of detailed routing it repeats ``closure_2``: the
-tree stage's hold repair ended at -44.5 ps with setup at -0.1 ps, and the
-first pass left 22,743 markers, as in that run. Routing ran slower on this
-machine (the first pass alone 1 h 14 min, and the second at 40% after
-42 min, against 1 h 38 min for the whole route in ``closure_2``), so the
-grid stage could not run to its end and through sign-off within the
-session.
+The build was then remade from an empty folder at commit ``8f3e932``,
+whose inputs up to routing are those of ``closure_2``.
+As far as it went it repeats ``closure_2``: the tree stage's hold repair
+ended at -44.5 ps with setup at -0.1 ps, global route added 890 hold
+buffers, and the first three passes of detailed routing left 22,743, 3,367
+and 2,482 markers, as in that run. Routing ran slower on this machine
+(global route 33 min against 17, the first pass alone 1 h 14 min against
+1 h 38 min for the whole route in ``closure_2``), so the fourth pass was
+still running and the grid stage had not run when this record was
+written.
 
 So the committed flow has the stage off (``PTA_GRID_ADDED_PAIRS = 0``,
 which writes the routed database on unchanged, so that ``make signoff``

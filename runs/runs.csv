@@ -16,3 +16,4 @@ cts_clusters,2026-12-26,716b933,clock tree with repair (trial),-1.2,-0.0021,-57.
 closure_2_first_taps,2026-12-26,ef8f163,global route with repair (stopped),0.0,not measured,-29.1,0,not run,not run,"RSZ-0064 at the tree (-74.8 ps), about 700 at global route before the stop",not run,not run,not measured,not measured,"port register taps on the upper tree nets slowed the register tree; stopped at global route's hold repair; see clock_tree.rst"
 closure_2,2026-12-26,a27302e,"tree, route, ECO, GDS and whole sign-off",0.4,0.0,1.7,0,0,22743,"14419 at the tree, 890 at global route",99,39.2,12678,92354,"tree without macro avoidance, leaf buffers at their flops, port register trunks; ECO and final at c846ded; SIGNOFF FAIL only on two pending rows whose misses were gone (clock slew 36.4 ps at TT, port skew 47.0 ps); own port skew check 30.7 ps at SS against 30; see closure_2.rst"
 closure_2_eco,2026-12-26,153fe36,"ECO, GDS and whole sign-off",0.4,0.0,1.7,0,0,22743,"14419 at the tree, 890 at global route",99,39.2,12678,92354,"route of closure_2, ECO with the port register trunk port_clock_1 one threshold voltage faster; SIGNOFF PASS; own checks pass, port skew 22.7/22.9/25.2 ps at SS/TT/FF; IR 1.50%; see closure_2.rst"
+closure_2_rebuild,2026-12-26,8f3e932,"clean rebuild, stopped in the fourth pass of detailed routing",-0.1,not measured,-44.5,0,not run,22743,"14419 at the tree, 890 at global route",not finished,36.6,not measured,not measured,"rebuild from an empty build folder: tree and global route figures and the first three passes' markers (22743, 3367, 2482) equal closure_2's; global route 33 min (17 in closure_2), first pass 74 min on 8 threads; slack figures are the tree stage's estimates; the grid stage did not run; see ir_hot_spots.rst"

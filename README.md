@@ -145,7 +145,8 @@ Open:
   but it has no routed result and no sign-off yet, so it is off in the
   committed flow (`PTA_GRID_ADDED_PAIRS = 0` in `flow/config.mk`, which
   passes the routed database on unchanged) and the hot spots have not been
-  cleared. Spreading clock buffers was not tried.
+  cleared. Its wire check (`make grid-wires`, `make grid-wires-bad`) and the
+  pass-through have not run yet. Spreading clock buffers was not tried.
 - The wire RC correlation has run at global route and at the final stage
   (`runs/rc_correlation.rst`), and its setup margin has not been put into
   the flow.
@@ -177,8 +178,8 @@ observable one (`make mutant-proofs`, `make mutant-proofs-bad`), takes the
 design through synthesis, floorplan and global placement, and runs sign-off's
 early checks, the project's placed-design checks and its netlist checks (scan
 shift, four-state reset, SLVT share) on the result, with each netlist check's
-bad input. It took 29 minutes on 15 cores while a detailed route ran beside
-it.
+bad input. It took 29 and 43 minutes on 15 cores in two runs, each with a
+detailed route on 8 threads beside it.
 
 `make signoff` rebuilds every result as far as the GDS, the grid and ECO
 stages included (the grid stage adds no straps in the committed flow, and
