@@ -32,7 +32,7 @@ help:
 	@echo "make coverage      sign-off's line and branch coverage, failing unless it passes"
 	@echo "make model         the Murphi models (needs rumur; outside CI)"
 	@echo "make lanes16       the bench at sixteen pixel lanes"
-	@echo "make mutant-proofs formal proof of the unpacker mutant that survives the mutant check (mutant-proofs-bad: its bad input)"
+	@echo "make mutant-proofs formal proofs of the unpacker and reorder mutants that survive the mutant check (mutant-proofs-bad: their bad inputs)"
 	@echo "make activity      lane and SRAM activity of the power-virus window, with a hand estimate of cell power (activity-bad: its bad inputs)"
 	@echo "make latency       every bench run with probes on the flow-state loop and E to write-back latencies"
 	@echo "make latency-bad   the latency probes on delayed copies of the design, which must fail"

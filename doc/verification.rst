@@ -466,8 +466,12 @@ Mutants that survive
 
 The mutant check keeps a mutant as a survivor when no run catches it and its
 own proof does not finish within about a minute, so the survivors of two runs
-can differ. Two were reported at sign-off (29 of 30 and 19 of 20 caught),
-and each is now settled as below.
+can differ. Two were reported at sign-off (29 of 30 and 19 of 20 caught). A
+run of the check on the present sources with its default draw (``signoff run
+signoff/pta_slice.toml --only mutants``, 282 s on five cores) also caught 29
+of 30 and 19 of 20, and kept the unpacker's mutant and one in
+``pta_reorder`` instead of the register core's. Each of the three is settled
+as below.
 
 **Register core load condition.** In ``pta_register_core``, the load
 condition of the request registers (``write_q``, ``address_q``, ``data_q``)
@@ -528,14 +532,108 @@ the same comparison on a copy in which ``previous_valid_q`` resets to 1
 (``formal/unpacker_previous_valid.patch``), which the outputs show, and
 passes only if it ends in a counterexample. It finds one at frame 7 in
 31 s, and ``make mutant-proofs FORMAL_UNPACKER_PATCH=unpacker_previous_valid.patch``
-fails on it. Both targets together take under a minute on the project
-machine, and CI runs both. An undecided proof, a patch that no longer
-applies or a missing tool fails the target.
+fails on it.
 
-A run of the check on the present sources, with its default draw, kept the
-unpacker mutant and one in ``pta_reorder`` (line 107, the compare of write
-record 1 with ``writing_count`` stuck at 1) instead of the register core's.
-That mutant is not settled by these runs.
+**Reorder write record load.** The check's mutant in ``pta_reorder`` ties
+the compare ``index == int'(writing_count)`` of write record 1 (line 107) to
+one. Record 1 then loads the new packet's slot at every descriptor that comes
+without a packet end, where the design loads it only while one packet is
+being written. This mutant is equivalent to the design. In the order that
+the front end keeps, the extra load comes only while no packet is being
+written, and record 1 holds no packet then. The next descriptor without a
+packet end loads it again, and a packet end before that moves it into record
+0 while ``writing_count`` returns to 0, where record 0 is not read until the
+next descriptor loads it. A stale record could reach an output only after a
+descriptor without a packet end while two packets are being written, or
+after a packet end while none is, and the front end produces neither. A
+packet ends four cycles after its last beat leaves the ingress, and a
+descriptor comes one cycle after beat 1 leaves it. With three-beat packets
+back to back, as in ``power_virus``, the next descriptor comes three cycles
+after the last beat, so two packets are written together for one cycle. The
+descriptor after that comes six cycles after the last beat at the earliest,
+two cycles after the end. In every run the extra load happens at the first
+packet after each idle stretch, so no run can catch the mutant, and neither
+the host nor the event stream can see it.
+
+``make mutant-proofs`` proves it in two parts, which share the counter of
+packets in flight in ``formal/reorder_in_flight.sv``:
+
+=======================  ===================================================================
+Part                     What is proved
+=======================  ===================================================================
+``front_end_order``      ``formal/front_end_order.sv`` builds ``pta_ingress``,
+                         ``pta_parser`` and ``pta_realigner`` with free stream inputs and
+                         asserts in every cycle that a packet ends only while a packet is in
+                         flight, and that no descriptor without a packet end comes while two
+                         are.
+``reorder_record_load``  ``formal/reorder_record_load.patch`` makes the mutated copy
+                         (renamed ``pta_reorder_mutant``). ``formal/reorder_equivalence.sv``
+                         places it beside ``pta_reorder`` and feeds both the same inputs.
+                         Descriptor and packet end requests that would break the order of
+                         the first part are dropped, so the copies see every sequence that
+                         keeps it, and the other inputs are free. It asserts that every
+                         output and every bank pin is equal in every cycle.
+=======================  ===================================================================
+
+The assertion of the second part also holds the write records. Both copies'
+``writing_count`` must equal the packets in flight, and a record that holds a
+packet must be equal in both. Compared at the outputs alone, ABC's
+``dprove`` left the proof undecided after 478 s. The proofs rest on these
+assumptions:
+
+- Every flop starts at zero, as in sign-off's own proofs.
+- In the first part, the logic reset is the asynchronous reset a cycle later,
+  as the reset synchronizer makes it, and the asynchronous reset is free. In
+  the second part the reset is low at the first clock edge and free after
+  it.
+- ``scan_en`` is held low, as sign-off's configuration holds it for the
+  functional comparison.
+- The clock gates are the latch model in ``formal/clock_gate_model.sv``.
+  Yosys (``formalff -declockgate``) turns each into an enable of the flops
+  that it clocks, and the build fails if a latch is left, which would mean a
+  flop still on a gated clock. A copy of the model with its latch open while
+  the clock is high was seen to fail that check.
+- The four banks are the model in ``formal/sram_model.sv``, which holds no
+  contents. Its read data is free in every cycle and the same for both
+  copies, and its pins are compared instead.
+
+``make mutant-proofs-bad`` runs each part on an observable bad input and
+passes only if each ends in a counterexample. ``make mutant-proofs
+FORMAL_REORDER_PATCH=reorder_record_lost.patch`` fails with ``FAIL,
+counterexample after 9 s``.
+
+=========================  ===============================================  ==========================
+Bad input                  Change                                           Result
+=========================  ===============================================  ==========================
+``realigner_mark_kept``    The realigner's descriptor mark is never         Counterexample at frame
+                           cleared, so a packet without a descriptor that   13, in 1 s
+                           follows one with a descriptor also ends
+``reorder_record_lost``    The compare of write record 1 stuck at 0, so     Counterexample at frame 3,
+                           the second packet in flight never gets its       in 12 s
+                           slot
+=========================  ===============================================  ==========================
+
+These checks ran once on the same models and are not kept as targets.
+``dprove`` showed that every packet end comes four cycles after a last beat
+leaves the ingress and every descriptor one cycle after a beat 1, and it
+found two packets in flight at frame 10 of the first part. On the
+``reorder_record_lost`` copy, the outputs and bank pins alone differ at frame
+4 (``bmc3``).
+
+These are the figures of the two targets on the project machine, with other
+jobs on eight of its fifteen cores. CI runs both. An undecided proof, a patch
+that no longer applies or a missing tool fails the target.
+
+==========================  ===================  ================================================
+Target                      Time                 Lines
+==========================  ===================  ================================================
+``make mutant-proofs``      53 s                 ``unpacker_since_previous: proved equivalent in
+                                                 27 s``, ``front_end_order: proved that the order
+                                                 holds in 1 s``, ``reorder_record_load: proved
+                                                 equivalent in 25 s``
+``make mutant-proofs-bad``  51 s                 Counterexamples at frames 7, 13 and 3, in 38 s,
+                                                 1 s and 12 s
+==========================  ===================  ================================================
 
 Netlist checks
 --------------

@@ -75,7 +75,7 @@ compared (`runs/release_1_0.rst`). The IR hot spots below are not cleared.
 | Scan | 16 chains of at most 1,000 flops | 16 chains, longest 877, all shift (project's check) | met |
 | Four-state reset | no unknown control output | none (project's check, synthesized and routed netlists) | met |
 | Bench runs, gate-level runs | all pass | 16 of 16 bench items; 24 of 24 gate-level items | met |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors: a `pta_reorder` compare and the unpacker reset value, the latter proved equivalent by `make mutant-proofs`) | met |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors: a `pta_reorder` compare and the unpacker reset value, both proved equivalent by `make mutant-proofs`) | met |
 | Coverage | 90% of lines and branches | 99.78% and 99.33% | met |
 
 ## Status
@@ -173,8 +173,8 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the reference model, runs sign-off's lock, design, bench, mutant
 and coverage checks on the RTL, runs every bench run with the latency probes
 and the probes' delayed copies (`make latency`, `make latency-bad`), proves
-the surviving unpacker mutant equivalent and shows the proof failing on an
-observable one (`make mutant-proofs`, `make mutant-proofs-bad`), takes the
+both surviving mutants equivalent and shows each proof failing on an
+observable change (`make mutant-proofs`, `make mutant-proofs-bad`), takes the
 design through synthesis, floorplan and global placement, and runs sign-off's
 early checks, the project's placed-design checks and its netlist checks (scan
 shift, four-state reset, SLVT share) on the result, with each netlist check's
@@ -202,7 +202,7 @@ Other targets, which `make help` lists with the flow stages:
 |---|---|
 | `make latency`, `make latency-bad` | Flow-state loop and E to write-back latency of every descriptor of every bench run, and the probes failing on delayed copies |
 | `make activity`, `make activity-bad` | Lane toggle rates, SRAM accesses per cycle and a hand estimate of cell power in the power-virus window |
-| `make mutant-proofs`, `make mutant-proofs-bad` | Formal equivalence of the surviving unpacker mutant, and a counterexample on an observable one |
+| `make mutant-proofs`, `make mutant-proofs-bad` | Formal equivalence of the surviving unpacker and reorder mutants, the packet order that the reorder proof rests on, and a counterexample on an observable change to each |
 | `make grid-tracks` | Routing tracks and supply vias that the power grid takes, by layer |
 | `make grid-wires`, `make grid-wires-bad` | Signal nets whose wires the grid stage changed, against the nets it lists as rerouted, and the check failing with one rerouted net left off the list |
 | `make hold-report` | Hold buffers by endpoint class and SRAM clock arrivals against their flops (`HOLD_REPORT_STAGE`) |
@@ -222,7 +222,7 @@ Other targets, which `make help` lists with the flow stages:
 | `constraints/` | SDC for the flow and both sign-off modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `checks/` | The project's netlist checks, the port register spread check and their bad inputs |
-| `formal/` | Equivalence proof of the surviving unpacker mutant |
+| `formal/` | Equivalence proofs of the surviving mutants and their bad inputs |
 | `handoff/` | Hand-off views small enough to commit, with their manifest |
 | `signoff/` | Sign-off configuration, the locked limits, the bump array's power sources, and the open items |
 | `doc/` | Specification, interface, design review, verification, models, integration, and the layout pictures |
