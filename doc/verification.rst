@@ -620,18 +620,18 @@ found two packets in flight at frame 10 of the first part. On the
 ``reorder_record_lost`` copy, the outputs and bank pins alone differ at frame
 4 (``bmc3``).
 
-These are the figures of the two targets on the project machine, with other
-jobs on eight of its fifteen cores. CI runs both. An undecided proof, a patch
-that no longer applies or a missing tool fails the target.
+These are the figures of two runs of each target on the project machine,
+with other jobs on eight of its fifteen cores. CI runs both. An undecided
+proof, a patch that no longer applies or a missing tool fails the target.
 
 ==========================  ===================  ================================================
-Target                      Time                 Lines
+Target                      Time                 Lines of the first run
 ==========================  ===================  ================================================
-``make mutant-proofs``      53 s                 ``unpacker_since_previous: proved equivalent in
+``make mutant-proofs``      53 s, 53 s           ``unpacker_since_previous: proved equivalent in
                                                  27 s``, ``front_end_order: proved that the order
                                                  holds in 1 s``, ``reorder_record_load: proved
                                                  equivalent in 25 s``
-``make mutant-proofs-bad``  51 s                 Counterexamples at frames 7, 13 and 3, in 38 s,
+``make mutant-proofs-bad``  51 s, 59 s           Counterexamples at frames 7, 13 and 3, in 38 s,
                                                  1 s and 12 s
 ==========================  ===================  ================================================
 
