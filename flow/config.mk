@@ -75,6 +75,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PTA_ROOT)/flow/grt_setup.tcl
 export PTA_GRID_ADDED_PAIRS = 0
 export PTA_GRID_SPACING = 0.1
 export PTA_GRID_THREADS = 14
+# Nets whose wires the stage also removes. In two runs the router stopped in its third pass on this net's D pin
+# at counter_q[124] (DRT-1231, no access point), outside the region, on a net that the stage had not touched.
+export PTA_GRID_FREED_NETS = _016218_
 
 # Timing repair
 # The hold margin covers the gap between placement estimates and extracted parasitics, and the few picoseconds

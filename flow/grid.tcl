@@ -75,18 +75,22 @@ proc grid_crossing_via {net lower upper width height} {
   error "Grid: no $lower to $upper via of [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um on [$net getName]"
 }
 
+# With no pairs to add, the stage passes the filled database on unchanged
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set block [ord::get_db_block]
-
-# With no pairs to add, the stage passes the routed database on unchanged
 set added_pairs $::env(PTA_GRID_ADDED_PAIRS)
 if {$added_pairs == 0} {
+  load_design 5_3_fillcell.odb 5_route.sdc
   close [open $::env(REPORTS_DIR)/5_3_grid_rerouted.txt w]
   puts "Grid: no straps to add; 5_3_grid.odb is 5_3_fillcell.odb"
   orfs_write_db $::env(RESULTS_DIR)/5_3_grid.odb
   exit
 }
+
+# Work on the routed database before fill
+# Decap fill has M1 obstructions that the flow's router never saw, and rerouting among them added 147 M1
+# spacing markers in the first pass.
+load_design 5_2_route.odb 5_route.sdc
+set block [ord::get_db_block]
 
 # The router runs on a thread count of its own, pinned so that the stage repeats exactly
 set_thread_count $::env(PTA_GRID_THREADS)
@@ -193,6 +197,18 @@ foreach net [$block getNets] {
   }
 }
 puts "Grid: [llength $rerouted] of $examined routed signal nets have M6 shapes in the added straps' way"
+
+# Reroute the listed nets too, whose pins the router found without an access point when it reopened them
+foreach net_name $::env(PTA_GRID_FREED_NETS) {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "Grid: listed net $net_name is not a routed net of the design"
+  }
+  if {$net ni $rerouted} {
+    lappend rerouted $net
+  }
+}
+puts "Grid: [llength $rerouted] nets to reroute, [llength $::env(PTA_GRID_FREED_NETS)] of them listed"
 set listing [open $::env(REPORTS_DIR)/5_3_grid_rerouted.txt w]
 foreach net $rerouted {
   puts $listing [$net getName]
@@ -260,4 +276,8 @@ if {$violations > 0} {
   error "Grid: the router left $violations violations"
 }
 puts "Grid: [llength $rerouted] nets rerouted with no violation"
+
+# Fill as the flow's fill step does
+filler_placement $::env(FILL_CELLS)
+check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_3_grid.odb
