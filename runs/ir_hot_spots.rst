@@ -114,33 +114,62 @@ has run yet, for want of a grid result.
 Where the stage stands
 ----------------------
 
-The stage has no routed result yet, and no sign-off has run on one. A
-first run of it on the routed database of ``closure_2_eco``, outside the
-repository on 8 threads (the script then did the same as now, less the list
-of rerouted nets and its own thread count), added 237 straps and 10,469
-vias and found 786 of 92,866 routed signal nets in the straps' way. The
-router kept the other nets' wires (its first 20% of the first pass ended
-with no marker), left 9,648 markers after the first pass (29.7 min, a peak
-of 38 GB) and 3,367 at 80% of the second, when a restart of the machine
-stopped it.
+The stage has no routed result, so the committed flow has it off
+(``PTA_GRID_ADDED_PAIRS = 0``, which writes the filled database on
+unchanged, so that ``make signoff`` builds the layout that sign-off and
+release 1.0 passed). The pass-through has run once, at commit ``067a8ec``,
+and wrote a database equal byte for byte to ``5_3_fillcell.odb``.
 
-The build was then remade from an empty folder at commit ``8f3e932``,
-whose inputs up to routing are those of ``closure_2``.
-As far as it went it repeats ``closure_2``: the tree stage's hold repair
-ended at -44.5 ps with setup at -0.1 ps, global route added 890 hold
-buffers, and the first three passes of detailed routing left 22,743, 3,367
-and 2,482 markers, as in that run. Routing ran slower on this machine
-(global route 33 min against 17, the first pass alone 1 h 14 min against
-1 h 38 min for the whole route in ``closure_2``), so the fourth pass was
-still running and the grid stage had not run when this record was
-written.
+A first run of the stage on the routed database of ``closure_2_eco``,
+outside the repository on 8 threads, added 237 straps and 10,469 vias and
+found 786 of 92,866 routed signal nets in the straps' way. The router left
+9,648 markers after the first pass and was stopped by a restart of the
+machine in the second.
 
-So the committed flow has the stage off (``PTA_GRID_ADDED_PAIRS = 0``,
-which writes the routed database on unchanged, so that ``make signoff``
-builds the layout that sign-off and release 1.0 passed) until a run of it
-with three pairs has routed with no marker, kept timing closed and passed
-sign-off. That run, with ``PTA_GRID_ADDED_PAIRS = 3``, is what is open.
-The pass-through with no pairs has not been run either.
+The build was then made again from an empty folder, twice. The second time
+(at commit ``d69ba27``, whose inputs up to routing are those of
+``closure_2``) every stage through routing ran in one ``make signoff``:
+synthesis to the clock tree in 39 min, global route 23 min, detailed route
+1 h 56 min on 8 threads (peak 36.9 GB). It repeats ``closure_2``: the tree
+stage's repair ended at -44.5 ps hold and -0.1 ps setup, global route added
+890 hold buffers, and routing left 22,743, 3,367, 2,482, 105 and 0 markers
+after its five passes.
+
+The stage then ran with three pairs on 14 threads:
+
+======================================  =========================================================
+Run of the stage                        Result
+======================================  =========================================================
+On ``5_3_fillcell.odb`` (after fill)    9,648 markers after the first pass (18 min), 1,839 after
+                                        the second (22 min, 537 M1 and 678 M2 spacing markers
+                                        left of 540 and 684); in the third the router stopped
+                                        with ``DRT-1231`` (``counter_q[124]`` D pin without an
+                                        access point), at x = 84.6 um, outside the region, on a
+                                        net that the stage had not touched
+On ``5_2_route.odb`` (before fill),     9,501 markers after the first pass (23 min), 1,692 after
+fill to be placed afterwards            the second (21 min, 390 M1 and 678 M2 spacing markers
+                                        left of 393 and 684); the router stopped at 70% of the
+                                        third with the same ``DRT-1231`` on the same pin
+======================================  =========================================================
+
+The decap fill cells have M1 obstructions that the flow's router never saw,
+since the flow places fill after routing. With them loaded, 147 more M1
+spacing markers came in the first pass, so the stage now reroutes on the
+database before fill and then places fill as the flow's fill step does.
+That did not move the stop: the router reopens the net of the
+``counter_q[124]`` D pin far from the straps and then finds no access point
+for the pin. The net is now listed in ``PTA_GRID_FREED_NETS``, whose nets
+lose their wires with those in the straps' way, so that the router connects
+them afresh; that has not run. The M1 and M2 spacing markers that stayed
+from the first pass to the second (about 390 and 680) are not located,
+because the router writes its marker report only at the end, and whether
+later passes clear them is not known. Each run of the stage to its third
+pass took about an hour at a peak of 42 GB.
+
+Still open: a run of the stage that routes with no marker, then the ECO,
+final and sign-off on its result with timing closed, ``make grid-wires``
+and ``make grid-wires-bad``, the IR maps after, and the release on that
+layout.
 
 Not tried
 ---------

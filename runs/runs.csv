@@ -17,3 +17,6 @@ closure_2_first_taps,2026-12-26,ef8f163,global route with repair (stopped),0.0,n
 closure_2,2026-12-26,a27302e,"tree, route, ECO, GDS and whole sign-off",0.4,0.0,1.7,0,0,22743,"14419 at the tree, 890 at global route",99,39.2,12678,92354,"tree without macro avoidance, leaf buffers at their flops, port register trunks; ECO and final at c846ded; SIGNOFF FAIL only on two pending rows whose misses were gone (clock slew 36.4 ps at TT, port skew 47.0 ps); own port skew check 30.7 ps at SS against 30; see closure_2.rst"
 closure_2_eco,2026-12-26,153fe36,"ECO, GDS and whole sign-off",0.4,0.0,1.7,0,0,22743,"14419 at the tree, 890 at global route",99,39.2,12678,92354,"route of closure_2, ECO with the port register trunk port_clock_1 one threshold voltage faster; SIGNOFF PASS; own checks pass, port skew 22.7/22.9/25.2 ps at SS/TT/FF; IR 1.50%; see closure_2.rst"
 closure_2_rebuild,2026-12-26,8f3e932,"clean rebuild, stopped in the fourth pass of detailed routing",-0.1,not measured,-44.5,0,not run,22743,"14419 at the tree, 890 at global route",not finished,36.6,not measured,not measured,"rebuild from an empty build folder: tree and global route figures and the first three passes' markers (22743, 3367, 2482) equal closure_2's; global route 33 min (17 in closure_2), first pass 74 min on 8 threads; slack figures are the tree stage's estimates; the grid stage did not run; see ir_hot_spots.rst"
+closure_2_rebuild_2,2026-12-26,d69ba27,"clean rebuild through routing and fill",-0.1,not measured,-44.5,0,0,22743,"890 at global route",116,36.9,not measured,not measured,"every stage from an empty build folder in one make signoff; tree and global route figures and the five passes' markers (22743, 3367, 2482, 105, 0) equal closure_2's; slack figures are the tree stage's estimates; see ir_hot_spots.rst"
+closure_2_grid_filled,2026-12-26,d69ba27,"grid stage, 3 pairs, on the filled database (stopped)",not measured,not measured,not measured,not run,"1839 after the second pass",9648,none,"stopped at 62",42.1,not measured,not measured,"the router stopped in its third pass with DRT-1231 on the counter_q[124] D pin, outside the region, on a net the stage had not touched; 14 threads; see ir_hot_spots.rst"
+closure_2_grid_before_fill,2026-12-26,067a8ec,"grid stage, 3 pairs, on the database before fill (stopped)",not measured,not measured,not measured,not run,"1692 after the second pass",9501,none,"stopped at 51",39.4,not measured,not measured,"grid.tcl of 067a8ec without the freed net; 147 fewer M1 spacing markers than on the filled database, and the same DRT-1231 stop in the third pass; see ir_hot_spots.rst"

@@ -141,12 +141,16 @@ Open:
   took the worst drop to 7.87 mV (VDD) and 8.21 mV (VSS) in trials of
   sign-off's IR script on that layout, outside the repository
   (`runs/ir_hot_spots.rst`). The grid stage (`flow/grid.tcl`) adds those
-  straps on the routed design and reroutes the signal nets in their way,
-  but it has no routed result and no sign-off yet, so it is off in the
-  committed flow (`PTA_GRID_ADDED_PAIRS = 0` in `flow/config.mk`, which
-  passes the routed database on unchanged) and the hot spots have not been
-  cleared. Its wire check (`make grid-wires`, `make grid-wires-bad`) and the
-  pass-through have not run yet. Spreading clock buffers was not tried.
+  straps on the routed design and reroutes the signal nets in their way.
+  On a clean rebuild, two runs of it with three pairs (on the filled
+  database, then before fill) stopped in the router's third pass with
+  DRT-1231 on the same pin far from the straps, with about 1,700 markers
+  left after the second pass. The net of that pin is now rerouted too
+  (`PTA_GRID_FREED_NETS`), which has not run. The stage is off in the
+  committed flow (`PTA_GRID_ADDED_PAIRS = 0` in `flow/config.mk`, whose
+  pass-through wrote the filled database unchanged), so the hot spots are
+  not cleared. Its wire check (`make grid-wires`, `make grid-wires-bad`)
+  has not run, for want of a result. Spreading clock buffers was not tried.
 - The wire RC correlation has run at global route and at the final stage
   (`runs/rc_correlation.rst`), and its setup margin has not been put into
   the flow.
