@@ -50,7 +50,10 @@ on the placement of run `closure_1` (`runs/closure_2.rst`, trials in
 checks on the result. `runs/signoff.csv` holds the run's figures. Release 1.0 is this layout with
 the repository at commit 0bee46f: `signoff run signoff/pta_slice.toml
 --release` gave SIGNOFF PASS on it, 29 checks passed and the recorded figures
-compared (`runs/release_1_0.rst`). The IR hot spots below are not cleared.
+compared (`runs/release_1_0.rst`). At commit 067a8ec, `make signoff` rebuilt
+every stage from an empty build folder (the grid stage as its pass-through)
+and sign-off gave SIGNOFF PASS again, its 20 recorded figures equal to this
+run's. The IR hot spots below are not cleared.
 
 | Target (the specification's) | Limit | Measured (run `closure_2_eco`) | Status |
 |---|---|---|---|
@@ -182,8 +185,8 @@ observable change (`make mutant-proofs`, `make mutant-proofs-bad`), takes the
 design through synthesis, floorplan and global placement, and runs sign-off's
 early checks, the project's placed-design checks and its netlist checks (scan
 shift, four-state reset, SLVT share) on the result, with each netlist check's
-bad input. It took 29 and 43 minutes on 15 cores in two runs, each with a
-detailed route on 8 threads beside it.
+bad input. It took 29 to 43 minutes on 15 cores in four runs, each with a
+detailed route or a sign-off run beside it.
 
 `make signoff` rebuilds every result as far as the GDS, the grid and ECO
 stages included (the grid stage adds no straps in the committed flow, and
@@ -191,12 +194,12 @@ the grid wire checks are then reported as skipped), checks that the committed po
 `signoff run signoff/pta_slice.toml` in full (both modes, all corners,
 extracted parasitics) and then the project's own checks on the routed design
 (scan shift, four-state reset, SLVT share, floorplan and scan targets, port
-register spread and its bad input). Its stage times, on 8 threads, add up to
-about 3 h 20 min from a clean checkout: detailed routing 1 h 39 min at a peak
-of 39 GB, global routing 17 min and the clock tree with its repair 16 min
-(run `closure_2`), placement 15 min (run `closure_1`), the ECO stage 5 min,
-the final stage 10 min and sign-off 22 min (run `closure_2_eco`). They were
-measured stage by stage, not as one clean run. Add `SIGNOFF_ARGS=--record` after a change that moves the main
+register spread and its bad input). From an empty build folder on 15 cores
+(stages on 8 threads) it took about 3 h 45 min: synthesis to the clock tree
+39 min, global routing 23 min, detailed routing 1 h 56 min at a peak of
+37 GB, fill and the grid stage's pass-through 1 min, the ECO stage 3 min,
+the final stage 9 min and sign-off 28 min (`runs/ir_hot_spots.rst`, with
+CI running beside it). Add `SIGNOFF_ARGS=--record` after a change that moves the main
 figures, and commit `runs/signoff.csv`. Make `build/` a link to a folder with
 room for the flow (about 10 GB) before you start.
 
