@@ -26,5 +26,7 @@ an empty build folder: the first invocation built every stage through fill
 and stopped at the grid stage, run with three pairs, which the committed
 flow does not add, and the later ones ran the pass-through, the ECO, the
 final stage and sign-off, which gave SIGNOFF PASS with the 20 recorded figures compared and
-passed, so the release layout is the one that a clean checkout builds. The
+passed, and the project's own checks passed on it (port register spread
+22.7, 22.9 and 25.2 ps at SS, TT and FF, as before), so the release layout
+is the one that a clean checkout builds. The
 ``--release`` run itself was not repeated on that rebuild.

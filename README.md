@@ -53,7 +53,7 @@ the repository at commit 0bee46f: `signoff run signoff/pta_slice.toml
 compared (`runs/release_1_0.rst`). At commit 067a8ec, `make signoff` rebuilt
 every stage from an empty build folder (the grid stage as its pass-through)
 and sign-off gave SIGNOFF PASS again, its 20 recorded figures equal to this
-run's. The IR hot spots below are not cleared.
+run's; the project's own checks passed on it. The IR hot spots below are not cleared.
 
 | Target (the specification's) | Limit | Measured (run `closure_2_eco`) | Status |
 |---|---|---|---|
