@@ -72,9 +72,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(PTA_ROOT)/flow/grt_setup.tcl
 # layout of run closure_2_eco (runs/ir_hot_spots.rst). Signal nets within the spacing (um) of an added strap are
 # rerouted. The stage is off (0 pairs: the routed database passes on unchanged) until a run with 3 pairs has
 # routed cleanly and passed sign-off. Its detailed router runs on PTA_GRID_THREADS, pinned.
-export PTA_GRID_ADDED_PAIRS = 0
+export PTA_GRID_ADDED_PAIRS = 3
 export PTA_GRID_SPACING = 0.1
 export PTA_GRID_THREADS = 14
+# An added strap is left out of a bin (um wide, from the region's west edge) where the signal wiring on M6
+# beside it would fill more than this share of the M6 tracks that the straps leave free (flow/grid.tcl).
+export PTA_GRID_LOAD_BIN = 10
+export PTA_GRID_LOAD_LIMIT = 0.75
 # Nets whose wires the stage also removes. In two runs the router stopped in its third pass on this net's D pin
 # at counter_q[124] (DRT-1231, no access point), outside the region, on a net that the stage had not touched.
 export PTA_GRID_FREED_NETS = _016218_

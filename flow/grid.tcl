@@ -162,25 +162,156 @@ foreach net_name {VDD VSS} {
 }
 puts "Grid: [llength $bands] M6 straps to add, $added_pairs pairs between each core pair ([expr {$pitch / double($dbu)}] um)"
 
-# Find the signal nets with M6 shapes within the spacing of an added strap
+# Collect the signal wiring on M6 over the region, by M6 track row and by bin of PTA_GRID_LOAD_BIN (um) from
+# the region's west edge
 set spacing [expr {round($::env(PTA_GRID_SPACING) * $dbu)}]
 set reach_left [expr {$region_left - $spacing}]
 set reach_bottom [expr {$region_bottom - $spacing}]
 set reach_top [expr {$region_top + $spacing}]
-set reach_right [expr {[[$block getCoreArea] xMax] + $spacing}]
-set rerouted {}
+set core_right [[$block getCoreArea] xMax]
+set reach_right [expr {$core_right + $spacing}]
+set track_pitch [$m6 getPitch]
+set bin_width [expr {round($::env(PTA_GRID_LOAD_BIN) * $dbu)}]
+set bin_count [expr {int(ceil(($core_right - $region_left) / double($bin_width)))}]
+set region_boxes [dict create]
 set examined 0
+array set load {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
   incr examined
-  set hit 0
+  set near {}
   foreach box [grid_net_boxes $net M6] {
     lassign $box bx0 by0 bx1 by1
-    if {$bx1 < $reach_left || $bx0 > $reach_right || $by1 < $reach_bottom || $by0 > $reach_top} {
+    if {$bx1 < $reach_left || $bx0 > $reach_right || $by1 < $reach_bottom - $pitch || $by0 > $reach_top + $pitch} {
       continue
     }
+    lappend near $box
+    set row [expr {(($by0 + $by1) / 2) / $track_pitch}]
+    for {set bin 0} {$bin < $bin_count} {incr bin} {
+      set left [expr {$region_left + $bin * $bin_width}]
+      set overlap [expr {min($bx1, $left + $bin_width) - max($bx0, $left)}]
+      if {$overlap > 0} {
+        if {![info exists load($row,$bin)]} {
+          set load($row,$bin) 0
+        }
+        incr load($row,$bin) $overlap
+      }
+    }
+  }
+  if {[llength $near] > 0} {
+    dict set region_boxes $net $near
+  }
+}
+
+# Keep an added strap only where the M6 tracks left free beside it can carry the signal wiring already there
+# Over the SRAMs, whose obstructions fill M1 to M4, M6 is the only horizontal signal layer, and where the
+# routed design had placed about 35 wires in a core pitch of 84 tracks (over lookup way 1, the third column's
+# top SRAM), the 36 tracks that three added pairs leave could not take them: the router's markers stood at
+# 115 from its fifth pass to its ninth, all at x = 117 to 135 um, y = 180 to 200 um. For each added strap and
+# each bin, the wires whose middle lies within half a core pitch of the strap's axis are counted in track
+# lengths (their length in the bin over the bin's width); the strap stays in the bin when that count is at most
+# PTA_GRID_LOAD_LIMIT of the tracks in the same window that no strap, the core's or an added one, blocks
+# (a track is blocked within a strap's half width, the track's half width and the layer's spacing).
+set track_half [expr {[$m6 getWidth] / 2}]
+set layer_spacing [$m6 getSpacing]
+set all_m6 {}
+foreach net_name {VDD VSS} {
+  foreach strap $straps($net_name,M6) {
+    lassign $strap x0 y0 x1 y1
+    if {$y1 - $y0 == $strap_width && $x0 < $region_left} {
+      lappend all_m6 [list $y0 $y1]
+    }
+  }
+}
+foreach band $bands {
+  lappend all_m6 [list [lindex $band 2] [lindex $band 4]]
+}
+set limit $::env(PTA_GRID_LOAD_LIMIT)
+set segments {}
+set kept_bins 0
+set dropped_bins 0
+foreach band $bands {
+  lassign $band net_name x0 y0 x1 y1
+  set middle [expr {($y0 + $y1) / 2}]
+  set first_row [expr {int(ceil(($middle - $pitch / 2.0) / $track_pitch))}]
+  set last_row [expr {int(floor(($middle + $pitch / 2.0 - 1) / $track_pitch))}]
+  set free 0
+  for {set row $first_row} {$row <= $last_row} {incr row} {
+    set track [expr {$row * $track_pitch}]
+    set blocked 0
+    foreach pair $all_m6 {
+      lassign $pair s0 s1
+      if {$track + $track_half + $layer_spacing > $s0 && $track - $track_half - $layer_spacing < $s1} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      incr free
+    }
+  }
+  set runs {}
+  for {set bin 0} {$bin < $bin_count} {incr bin} {
+    set wires 0
+    for {set row $first_row} {$row <= $last_row} {incr row} {
+      if {[info exists load($row,$bin)]} {
+        incr wires $load($row,$bin)
+      }
+    }
+    set left [expr {max($x0, $region_left + $bin * $bin_width)}]
+    set right [expr {min($x1, $region_left + ($bin + 1) * $bin_width)}]
+    if {$right <= $left} {
+      continue
+    }
+    if {$wires / double($bin_width) <= $limit * $free} {
+      incr kept_bins
+      if {[llength $runs] > 0 && [lindex $runs end 1] == $left} {
+        lset runs end 1 $right
+      } else {
+        lappend runs [list $left $right]
+      }
+    } else {
+      incr dropped_bins
+      puts [format "Grid: %s strap at y %.3f um left out at x %.1f to %.1f um: %.1f wires, %d free tracks" $net_name \
+        [expr {$middle / double($dbu)}] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] \
+        [expr {$wires / double($bin_width)}] $free]
+    }
+  }
+  foreach run $runs {
+    lassign $run left right
+    lappend segments [list $net_name $left $y0 $right $y1]
+  }
+}
+puts "Grid: $kept_bins strap bins kept, $dropped_bins left out (limit $limit of the free tracks)"
+
+# Keep the segments that cross a strap of their rail on M7 or M5, which joins them to the grid
+set joined {}
+foreach segment $segments {
+  lassign $segment net_name x0 y0 x1 y1
+  set crossings 0
+  foreach {layer_name width} {M7 544 M5 120} {
+    foreach strap $straps($net_name,$layer_name) {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx1 - $sx0 == $width && $sx0 >= $x0 && $sx1 <= $x1 && $sy0 <= $y0 && $sy1 >= $y1} {
+        incr crossings
+      }
+    }
+  }
+  if {$crossings > 0} {
+    lappend joined $segment
+  }
+}
+puts "Grid: [llength $joined] strap segments of [llength $segments] cross their rail's M7 or M5 straps"
+set bands $joined
+
+# Find the signal nets with M6 shapes within the spacing of an added strap
+set rerouted {}
+dict for {net boxes} $region_boxes {
+  set hit 0
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
     foreach band $bands {
       lassign $band band_net x0 y0 x1 y1
       if {$bx1 + $spacing > $x0 && $bx0 - $spacing < $x1 && $by1 + $spacing > $y0 && $by0 - $spacing < $y1} {
@@ -257,10 +388,27 @@ puts "Grid: [llength $bands] straps and $via_count vias added"
 # Reroute the nets in the straps' way on their global routes
 foreach net $rerouted {
   odb::dbWire_destroy [$net getWire]
+  set rerouted_name([$net getName]) 1
 }
+
+# Lift the clock tree's non-default rules from the nets that keep their wires, for the reroute only
+# Reloaded, the root clock nets' vias at their cells' pins read as spacing markers against the M1 and M2
+# rails under the rules' doubled spacing (about 390 on M1 and 680 on M2 in two runs, unchanged from the
+# first pass to the second), which the flow's router did not raise and which sign-off's deck passes. The
+# router kept reopening nets around them far from the straps and stopped on a pin without an access
+# point. A net that is rerouted keeps its rule; every lifted rule is put back before the database is written.
+set lifted {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![info exists rerouted_name([$net getName])]} {
+    lappend lifted [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "Grid: non-default rules lifted from [llength $lifted] nets that keep their wires"
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_grid_drc.rpt -output_maze $::env(RESULTS_DIR)/grid_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
@@ -276,6 +424,11 @@ if {$violations > 0} {
   error "Grid: the router left $violations violations"
 }
 puts "Grid: [llength $rerouted] nets rerouted with no violation"
+foreach pair $lifted {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
+puts "Grid: non-default rules put back on [llength $lifted] nets"
 
 # Fill as the flow's fill step does
 filler_placement $::env(FILL_CELLS)
