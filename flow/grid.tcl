@@ -174,6 +174,7 @@ set track_pitch [$m6 getPitch]
 set bin_width [expr {round($::env(PTA_GRID_LOAD_BIN) * $dbu)}]
 set bin_count [expr {int(ceil(($core_right - $region_left) / double($bin_width)))}]
 set region_boxes [dict create]
+set clock_boxes {}
 set examined 0
 array set load {}
 foreach net [$block getNets] {
@@ -202,6 +203,9 @@ foreach net [$block getNets] {
   }
   if {[llength $near] > 0} {
     dict set region_boxes $net $near
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_boxes {*}$near
+    }
   }
 }
 
@@ -232,6 +236,7 @@ set limit $::env(PTA_GRID_LOAD_LIMIT)
 set segments {}
 set kept_bins 0
 set dropped_bins 0
+set clock_bins 0
 foreach band $bands {
   lassign $band net_name x0 y0 x1 y1
   set middle [expr {($y0 + $y1) / 2}]
@@ -252,6 +257,21 @@ foreach band $bands {
       incr free
     }
   }
+  # Leave the clock tree's wires as they are: a bin where a clock net's M6 shape comes within the spacing of
+  # the strap is left out. In a run that rerouted 9 clock nets in the straps' way, three of them on the
+  # port registers' tree, sign-off's port register spread rose from 47.0 to 48.2 ps (at most 47.05) and
+  # one scan path from a port register missed hold by 8.5 ps at SS.
+  array unset clocked
+  foreach box $clock_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$by1 + $spacing > $y0 && $by0 - $spacing < $y1 && $bx1 + $spacing > $x0 && $bx0 - $spacing < $x1} {
+      set first_bin [expr {max(0, ($bx0 - $spacing - $region_left) / $bin_width)}]
+      set last_bin [expr {min($bin_count - 1, ($bx1 + $spacing - $region_left) / $bin_width)}]
+      for {set bin $first_bin} {$bin <= $last_bin} {incr bin} {
+        set clocked($bin) 1
+      }
+    }
+  }
   set runs {}
   for {set bin 0} {$bin < $bin_count} {incr bin} {
     set wires 0
@@ -265,7 +285,11 @@ foreach band $bands {
     if {$right <= $left} {
       continue
     }
-    if {$wires / double($bin_width) <= $limit * $free} {
+    if {[info exists clocked($bin)]} {
+      incr clock_bins
+      puts [format "Grid: %s strap at y %.3f um left out at x %.1f to %.1f um: a clock net's wire" $net_name \
+        [expr {$middle / double($dbu)}] [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+    } elseif {$wires / double($bin_width) <= $limit * $free} {
       incr kept_bins
       if {[llength $runs] > 0 && [lindex $runs end 1] == $left} {
         lset runs end 1 $right
@@ -284,7 +308,8 @@ foreach band $bands {
     lappend segments [list $net_name $left $y0 $right $y1]
   }
 }
-puts "Grid: $kept_bins strap bins kept, $dropped_bins left out (limit $limit of the free tracks)"
+puts "Grid: $kept_bins strap bins kept, $dropped_bins left out for the M6 load (limit $limit of the free tracks),\
+  $clock_bins for clock wires"
 
 # Keep the segments that cross a strap of their rail on M7 or M5, which joins them to the grid
 set joined {}
@@ -328,6 +353,11 @@ dict for {net boxes} $region_boxes {
   }
 }
 puts "Grid: [llength $rerouted] of $examined routed signal nets have M6 shapes in the added straps' way"
+foreach net $rerouted {
+  if {[$net getSigType] eq "CLOCK"} {
+    error "Grid: clock net [$net getName] lies in an added strap's way"
+  }
+}
 
 # Reroute the listed nets too, whose pins the router found without an access point when it reopened them
 foreach net_name $::env(PTA_GRID_FREED_NETS) {
