@@ -97,6 +97,13 @@ export PTA_ECO_HOLD_MARGIN = 5
 export PTA_ECO_HOLD_TARGET = 0
 # Clock cells that the ECO speeds up by threshold voltage, named by the port skew check on run closure_2.
 export PTA_ECO_FASTER_CLOCK_CELLS = port_clock_1 port_clock_1_trunk
+# Cells that the ECO stage slows by one threshold voltage for misses that sign-off names and its own rounds leave
+# alone (flops, clock cells, hold buffers already at the slowest). With the grid stage's straps, sign-off read the
+# port registers against a reference register whose clock had become later, so the event port registers were
+# 48.2 ps early (at most 47.05 ps), and the scan path from evt_tdata[9] into u_model.stage2_block_wrapped[0][18]
+# missed hold by 8.5 ps at SS. port_clock_7 is the trunk cell of the event port registers alone; slower, it moves
+# them and the launch of that scan path later, and the launching flop goes slower too.
+export PTA_ECO_SLOWER_CELLS = port_clock_7 u_events.evt_tdata\\[9\\]$$_DFFE_PP_
 export TNS_END_PERCENT = 100
 
 # Slew repair aims 20% under Liberty's 320 ps, because extracted wires gave up to 16% more slew than the

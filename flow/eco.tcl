@@ -221,6 +221,30 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "ECO: $hold_swapped cells on a slower threshold voltage for hold"
 
+# Slow down the cells that sign-off names on misses that the rounds above leave alone
+# The rounds leave flops, clock cells and hold buffers out, and misread hold on the renamed trunk nets. With the
+# grid stage's straps, sign-off found the event port registers 48.2 ps early against the port delays' reference
+# register (at most 47.05 ps), and one scan path from an event port register to a model register's scan input
+# 8.5 ps short of hold at SS (1.9 ps at TT): the launching flop and one hold buffer, already on the slowest
+# threshold voltage. The cells named in PTA_ECO_SLOWER_CELLS go one threshold voltage slower; a swap that takes
+# setup below zero stops the stage, and a cell that is not found stops it too.
+set slower_swapped 0
+foreach name $::env(PTA_ECO_SLOWER_CELLS) {
+  set inst [get_cells -quiet $name]
+  if {[llength $inst] != 1} {
+    error "ECO: no single cell $name to slow down"
+  }
+  if {[eco_slower $inst] eq ""} {
+    error "ECO: $name has no slower threshold voltage"
+  }
+  if {[sta::worst_slack_cmd max] < 0} {
+    error [format "ECO: slowing %s takes setup to %.1f ps" $name [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  }
+  incr slower_swapped
+}
+puts [format "ECO: %d named cells on a slower threshold voltage, setup %.1f ps, hold %.1f ps" \
+  $slower_swapped [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
 # Check that nothing moved and no cell came or went
 set changed 0
 foreach inst [$block getInsts] {

@@ -51,7 +51,7 @@ FLOW_VARS_cts = $(call flow-stage-vars,cts) PTA_SRAM_CLOCK_LEVELS PTA_MACRO_HALO
 FLOW_VARS_route = $(call flow-stage-vars,grt route)
 FLOW_VARS_grid = $(call flow-stage-vars,grt route) PTA_GRID_ADDED_PAIRS PTA_GRID_SPACING PTA_GRID_THREADS PTA_GRID_FREED_NETS PTA_GRID_LOAD_BIN PTA_GRID_LOAD_LIMIT
 FLOW_VARS_eco = $(call flow-stage-vars,grt route) PTA_ECO_HOLD_MARGIN PTA_ECO_HOLD_TARGET \
-  PTA_ECO_FASTER_CLOCK_CELLS RCX_RULES
+  PTA_ECO_FASTER_CLOCK_CELLS PTA_ECO_SLOWER_CELLS RCX_RULES
 FLOW_VARS_final = $(call flow-stage-vars,final)
 
 # Further inputs that no setting names
