@@ -29,6 +29,10 @@ def wire_digest(net):
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
             break
+        # A non-default rule's opcode carries no shape: the grid stage lifts the clock tree's rules from the nets
+        # that keep their wires while it routes, and the router writes those wires back without it.
+        if opcode == odb.dbWireDecoder.RULE:
+            continue
         parts = [str(opcode)]
         if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.JUNCTION):
             parts.append(str(decoder.getPoint()))
@@ -38,8 +42,9 @@ def wire_digest(net):
             parts.append(decoder.getVia().getName())
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             parts.append(decoder.getTechVia().getName())
-        elif opcode == odb.dbWireDecoder.RECT:
-            parts.append(str(decoder.getRect()))
+        # A patch counts by its opcode and layer at the point before it: the Python binding gives its offsets
+        # only through references (getRect wants four output arguments), so a patch that changes only its
+        # size is not seen.
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE,
                       odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT, odb.dbWireDecoder.RECT):
             parts.append(decoder.getLayer().getName())
@@ -65,7 +70,7 @@ def main():
     unknown = sorted(listed - set(old))
     unrouted = sorted(name for name in listed if name in new and new[name] is None)
     print(f"grid wires: {len(old)} signal nets, {len(changed)} with changed wires, {len(listed)} listed as rerouted")
-    print(f"grid wires: {len(unlisted)} changed but not listed, {len(listed) - len(changed)} listed but unchanged, "
+    print(f"grid wires: {len(unlisted)} changed but not listed, {len(listed - set(changed))} listed but unchanged, "
           f"{len(unrouted)} listed without a wire, {len(missing)} nets in one database only, "
           f"{len(unknown)} listed nets unknown")
     for name in unlisted[:20]:
