@@ -186,7 +186,7 @@ Status
 ------
 
 ``make handoff`` built every view from the routed design of run
-``closure_2_eco``, which sign-off passes, with sign-off's SPEF of each
+``closure_2_eco`` (release 1.0), which sign-off passes, with sign-off's SPEF of each
 corner, and every view's check passed. The small views are in ``handoff/``
 with ``MANIFEST.txt``; the GDS, netlists and SPEF are in ``build/handoff``.
 The port registers lie within 22.7 ps (SS), 22.9 ps (TT) and 25.2 ps (FF)
@@ -194,3 +194,14 @@ of their mean clock arrival by the project's check, and within 47.0 ps by
 sign-off's measure. Setup at SS (+0.4 ps) and hold at FF (+1.7 ps) leave
 thin margins for flat timing at the chip top. Reading the SPEF left 1,082
 drivers unannotated, which were not looked into.
+
+The current flow adds M6 straps of each rail over the two eastern SRAM
+columns (the grid stage) and builds run ``closure_2_grid_eco``, whose
+worst static drop in the power-virus run is 7.94 mV (VDD) and 8.23 mV
+(VSS) against the 1.50% (10.48 mV, the worse rail) given in
+``pta_slice.supply.txt``,
+with sign-off's port register spread at 42.1 ps, setup +1.0 ps at SS and
+hold +2.8 ps at FF. The views have not been rebuilt from that layout:
+``make handoff`` after ``make signoff`` does so, and until then the LEF's
+obstructions, the grid table and the timing views are those of
+``closure_2_eco``.

@@ -94,82 +94,175 @@ The grid stage
 --------------
 
 ``flow/grid.tcl`` (stage ``grid``, between routing and the ECO) does this
-on the routed database: from column 3's west edge (x = 117.36 um) to the
-core grid's east end, and from the core's bottom to the columns' top
-(y = 216.48 um), it adds ``PTA_GRID_ADDED_PAIRS`` (3) M6 straps of each rail
-between the core pairs (a 1.35 um step) with vias to the rail's M7 and M5
-straps, removes the wires of the signal nets that come within
-``PTA_GRID_SPACING`` (0.1 um) of an added strap on M6, and routes them
-again with the detailed router, which keeps every other net's wires. It
-stops on an M6 port pin in the strap's way, on an unrouted net or on a
-router marker, and lists the rerouted nets in ``5_3_grid_rerouted.txt``.
-A router patch counts as a 0.2 um square around its point, since the
-database's decoder gives a patch's size only by reference, which Tcl cannot
-take; a larger patch in a strap's way would be missed and would show as a
-router marker. ``make grid-wires`` compares every signal net's wires before
-and after the stage and fails when a net that is not on that list changed
-(``make grid-wires-bad`` takes one net off the list and must fail). Neither
-has run yet, for want of a grid result.
+on the routed database before fill: from column 3's west edge
+(x = 117.36 um) to the core grid's east end, and from the core's bottom to
+the columns' top (y = 216.48 um), it adds ``PTA_GRID_ADDED_PAIRS`` (3) M6
+straps of each rail between the core pairs (a 1.35 um step) with vias to
+the rail's M7 and M5 straps, removes the wires of the signal nets that come
+within ``PTA_GRID_SPACING`` (0.1 um) of an added strap on M6, and routes
+them again with the detailed router, which keeps every other net's wires.
+Fill is placed afterwards, as the flow's fill step does. Each strap is cut
+into 10 um bins from the region's west edge (``PTA_GRID_LOAD_BIN``), and a
+bin is left out:
 
-Where the stage stands
-----------------------
+- where the signal wiring already on M6 within half a core pitch of the
+  strap, counted in track lengths, exceeds ``PTA_GRID_LOAD_LIMIT`` (0.75)
+  of the M6 tracks that the straps, the core's and the added ones, leave
+  free in that window (about 36 of 84). Over the SRAMs, whose obstructions
+  fill M1 to M4, M6 is the only horizontal signal layer;
+- where a clock net's M6 wire comes within the spacing of the strap, so
+  that the clock tree keeps its wires.
 
-The stage has no routed result, so the committed flow has it off
-(``PTA_GRID_ADDED_PAIRS = 0``, which writes the filled database on
-unchanged, so that ``make signoff`` builds the layout that sign-off and
-release 1.0 passed). The pass-through has run once, at commit ``067a8ec``,
-and wrote a database equal byte for byte to ``5_3_fillcell.odb``.
+A segment that crosses no M7 or M5 strap of its rail is left out too. The
+stage lifts the clock tree's non-default rules from the nets that keep
+their wires while it routes and puts them back afterwards (see below), and
+also reroutes the nets listed in ``PTA_GRID_FREED_NETS``. It stops on an M6
+port pin in a strap's way, on a clock net in a strap's way, on an unrouted
+net or on a router marker, and lists the rerouted nets in
+``5_3_grid_rerouted.txt``. A router patch counts as a 0.2 um square around
+its point, since the database's decoder gives a patch's size only by
+reference, which Tcl cannot take; a larger patch in a strap's way would be
+missed and would show as a router marker. ``make grid-wires`` compares
+every signal net's wires before and after the stage and fails when a net
+that is not on that list changed (``make grid-wires-bad`` takes one net off
+the list and must fail).
 
-A first run of the stage on the routed database of ``closure_2_eco``,
-outside the repository on 8 threads, added 237 straps and 10,469 vias and
-found 786 of 92,866 routed signal nets in the straps' way. The router left
-9,648 markers after the first pass and was stopped by a restart of the
-machine in the second.
+Runs of the stage
+-----------------
 
-The build was then made again from an empty folder, twice. The second time
-(at commit ``d69ba27``, whose inputs up to routing are those of
-``closure_2``) every stage through routing ran in one ``make signoff``:
-synthesis to the clock tree in 39 min, global route 23 min, detailed route
-1 h 56 min on 8 threads (peak 36.9 GB). It repeats ``closure_2``: the tree
-stage's repair ended at -44.5 ps hold and -0.1 ps setup, global route added
-890 hold buffers, and routing left 22,743, 3,367, 2,482, 105 and 0 markers
-after its five passes.
+All on the routed database of a clean rebuild (run ``closure_2_rebuild_2``,
+whose routing repeats ``closure_2``), three pairs, 14 threads:
 
-The stage then ran with three pairs on 14 threads:
+==================================  =====================================================================
+Run (grid.tcl at commit)            Result
+==================================  =====================================================================
+``closure_2_grid_filled``           on the filled database: 9,648 markers after the first pass,
+(``d69ba27``)                       1,839 after the second; stopped in the third with ``DRT-1231``
+                                    (``counter_q[124]`` D pin without an access point, at
+                                    x = 84.6 um, outside the region, on a net the stage had not
+                                    touched)
+``closure_2_grid_before_fill``      before fill: 9,501 and 1,692 markers (390 M1 and 678 M2 spacing
+(``067a8ec``)                       markers unchanged from the first pass); the same stop
+``closure_2_grid_report``           as the run before, with that pin's net freed and a marker report
+(``344cd5b``, report each pass)     after each pass: 9,501 and 1,692 markers; stopped by hand after
+                                    the second pass. 1,067 of the 1,068 M1 and M2 spacing markers
+                                    had a net with one of the clock tree's non-default rules
+                                    (``CTS_NDR_*``, doubled spacing on M1 to M3) as one side: the
+                                    root clock nets' vias at their cells' pins, against the M1 and
+                                    M2 rails, spread over the whole die. The flow's router had left
+                                    no marker on the same wires, and sign-off's deck passes them;
+                                    reloaded, the router reads them under the rule, cannot clear
+                                    them, and keeps reopening nets around them
+``closure_2_grid_ndr``              rules lifted from the 401 untouched nets: 8,699 markers after the
+(``9799c4a``, no load rule)         first pass (3 on M1, 6 on M2), 650, 192, 138, then 115 from the
+                                    fifth pass to the ninth, all at x = 117 to 135 um, y = 180 to
+                                    200 um, over lookup way 1, where the routed design had about 35
+                                    wires per core pitch on M6; stopped by hand
+``closure_2_grid_load``             straps left out of 41 of 1,422 bins by the M6 load (the bins
+(``9799c4a``)                       over way 1 and one at y = 93 um): 742 nets rerouted with no
+                                    marker after six passes (6,992, 393, 56, 39, 39, 0), 38 min,
+                                    peak 38 GB. Nine of them were clock nets, three on the port
+                                    registers' tree. After the ECO and final stages, sign-off:
+                                    IR 7.92 mV (VDD) and 8.23 mV (VSS), but the port register
+                                    spread was 48.2 ps at SS (at most 47.05) and one scan path from
+                                    a port register (``evt_tdata[9]`` to a model register's scan
+                                    input) missed hold by 8.5 ps at SS and 1.8 ps at TT; the run
+                                    was stopped during the DRC check
+``closure_2_grid``                  also 24 bins left out for clock wires: 241 strap segments, 9,926
+(``d4b4a95``)                       vias, 723 nets rerouted (no clock net) with no marker after six
+                                    passes (6,364, 370, 42, 28, 28, 0), 37 min, peak 38.0 GB. After
+                                    the ECO and final stages, sign-off found the same two misses
+                                    (hold -8.5 ps at SS on the same scan path, port register spread
+                                    48.2 ps), so the clock nets' reroutes had not caused them; the
+                                    run was stopped during the IR check
+``closure_2_grid_eco``              the same grid result; the ECO stage also slows the cells named in
+(``993ed3a``)                       ``PTA_ECO_SLOWER_CELLS`` (below). SIGNOFF PASS, 28 checks
+                                    passed (see After)
+==================================  =====================================================================
 
-======================================  =========================================================
-Run of the stage                        Result
-======================================  =========================================================
-On ``5_3_fillcell.odb`` (after fill)    9,648 markers after the first pass (18 min), 1,839 after
-                                        the second (22 min, 537 M1 and 678 M2 spacing markers
-                                        left of 540 and 684); in the third the router stopped
-                                        with ``DRT-1231`` (``counter_q[124]`` D pin without an
-                                        access point), at x = 84.6 um, outside the region, on a
-                                        net that the stage had not touched
-On ``5_2_route.odb`` (before fill),     9,501 markers after the first pass (23 min), 1,692 after
-fill to be placed afterwards            the second (21 min, 390 M1 and 678 M2 spacing markers
-                                        left of 393 and 684); the router stopped at 70% of the
-                                        third with the same ``DRT-1231`` on the same pin
-======================================  =========================================================
+The two misses and the ECO
+--------------------------
 
-The decap fill cells have M1 obstructions that the flow's router never saw,
-since the flow places fill after routing. With them loaded, 147 more M1
-spacing markers came in the first pass, so the stage now reroutes on the
-database before fill and then places fill as the flow's fill step does.
-That did not move the stop: the router reopens the net of the
-``counter_q[124]`` D pin far from the straps and then finds no access point
-for the pin. The net is now listed in ``PTA_GRID_FREED_NETS``, whose nets
-lose their wires with those in the straps' way, so that the router connects
-them afresh; that has not run. The M1 and M2 spacing markers that stayed
-from the first pass to the second (about 390 and 680) are not located,
-because the router writes its marker report only at the end, and whether
-later passes clear them is not known. Each run of the stage to its third
-pass took about an hour at a peak of 42 GB.
+Sign-off times each port register's clock against the reference register
+that the port delays name (``u_picture.u_reduce.half_range_q[128]``, at
+515.7 ps at SS on the grid layout). After the grid stage the event port
+registers, on their own trunk (``port_clock_7``), arrived 48.2 ps before it
+(at most 47.05 ps; 47.0 ps on ``closure_2_eco``), and the scan path from
+``evt_tdata[9]`` to ``u_model.stage2_block_wrapped[0][18]``'s scan input,
+whose capture clock runs through the stage-2 gate at x = 135 um under the
+straps, missed hold by 8.5 ps at SS and 1.9 ps at TT. The project's own
+spread check (the midpoint of early and late arrival at each corner, against
+the mean) read 22.7, 22.9 and 25.2 ps, as before. With no clock net rerouted
+(``closure_2_grid``) the misses were the same, so they come from the straps
+themselves; their capacitance on the clock wires that run under and beside
+them is the likely cause, which was not measured net by net.
 
-Still open: a run of the stage that routes with no marker, then the ECO,
-final and sign-off on its result with timing closed, ``make grid-wires``
-and ``make grid-wires-bad``, the IR maps after, and the release on that
-layout.
+The ECO stage's own rounds leave flops, clock cells and hold buffers alone,
+and its own timing misreads the 16 renamed trunk nets. It now also slows the
+cells named in ``PTA_ECO_SLOWER_CELLS`` by one threshold voltage, and stops
+if setup goes below zero or a name is not found: ``port_clock_7`` (BUFx12,
+LVT to RVT), which drives only the event port registers' gate, and the
+launching flop ``evt_tdata[9]``. In ``closure_2_grid_eco`` that took the
+event port registers to 38.7 ps before the reference (``evt_tdata[38]`` at
+477.0 ps against 515.7) and the scan path to +26.5 ps at SS.
+
+After
+-----
+
+Sign-off's IR maps of the power-virus run (``make ir-report``, 20 x 20 um
+regions), before the stage (run ``closure_2_rebuild_2``, whose figures
+equal ``closure_2_eco``'s) and after it (run ``closure_2_grid_eco``), in mV:
+
+=============================  ==================  =============  =============
+Region (x, y in um)            Under it            VDD before,    VSS before,
+                                                   after          after
+=============================  ==================  =============  =============
+160-180, 120-140               timing state SRAM   10.20, 7.76    10.38, 8.22
+160-180, 180-200               lookup way 0        10.07, 7.94    9.99, 7.87
+160-180, 40-60                 sequence state      9.94, 7.47     10.48, 7.86
+140-160, 160-180               logic               8.47, 7.07
+140-160, 120-140               logic                              8.55, 7.41
+100-120, 100-120               logic                              8.52, 8.23
+80-100, 140-160                logic               7.84, 7.75     <8.19, 7.69
+=============================  ==================  =============  =============
+
+The worst drop of each rail went from 10.20 to 7.94 mV (VDD, 1.13% of
+0.7 V) and from 10.48 to 8.23 mV (VSS, 1.18%); at 1.25 times the power,
+by linear scaling, 9.92 mV (1.42%) and 10.29 mV (1.47%), against 3%. The
+east column's SRAMs are no longer each rail's worst regions by a margin:
+VDD's worst is still lookup way 0, 0.19 mV above the logic at x = 80 to
+100 um, and VSS's worst is now the logic at x = 100 to 120 um, y = 100 to
+120 um, outside the straps. ``doc/ir_VDD_before.png`` and
+``doc/ir_VSS_before.png`` are the maps before, ``doc/ir_VDD.png`` and
+``doc/ir_VSS.png`` after, on one scale (0 to 11 mV, ``make pictures
+PICTURES_IR_TOP=11``).
+
+The densest supply segments are still the M8 straps east of the last bump
+column: up to 3.69 mA (VDD, 3.95 before) and 3.12 mA (VSS, 3.51 before).
+ASAP7 states no current density limit, so they are reported, not judged.
+
+Timing, route and sign-off after the stage, in run ``closure_2_grid_eco``
+(``make signoff SIGNOFF_ARGS=--record`` at commit ``993ed3a``): the router
+left no marker, and sign-off's DRC and LVS passed; setup +1.0 ps at SS in
+func (+112.1 ps at TT, +154.6 ps at FF), +729.5 ps in shift; hold +12.7 ps
+at SS, +14.2 ps at TT and +2.8 ps at FF in both modes (+1.7 ps at FF
+before); sign-off's port register spread 42.1 ps (47.0 before), clock pin
+slew 36.5 ps, power 143.3 mW (143.3 before); the project's spread check
+21.4, 22.0 and 24.6 ps at SS, TT and FF. Verdict: SIGNOFF PASS, 28
+checks passed (frozen, antenna, rebuilt, levels, faults and record do not
+apply). The project's own checks ran after it in the same ``make signoff``,
+``make grid-wires`` and ``make grid-wires-bad`` among them. Scan shift,
+four-state reset, SLVT share, the floorplan and scan targets and the port
+register spread (and its bad input) passed. ``make grid-wires`` first
+crashed on the Python binding of a router patch (fixed: a patch now counts
+by its opcode and layer, so one that changes only its size is not seen)
+and then, rerun by hand after ``make signoff`` ended, fails: 728 nets have
+changed wires against the 723 listed, and 6 changed nets are not on the
+list (``_036230_``, ``memory_request[21]``, ``net10736``, ``net18282``,
+``net9310``, ``net9313``), which the router reopened while it cleared its
+markers. One listed net kept its wires. ``make grid-wires-bad`` fails on
+the net left off, as it must. The stage's list does not yet take the nets
+that the router itself reopened, so this check stays a listed miss.
 
 Not tried
 ---------

@@ -30,3 +30,12 @@ passed, and the project's own checks passed on it (port register spread
 22.7, 22.9 and 25.2 ps at SS, TT and FF, as before), so the release layout
 is the one that a clean checkout builds. The
 ``--release`` run itself was not repeated on that rebuild.
+
+Since then the flow adds M6 straps over the eastern SRAM columns in the
+grid stage and slows two named cells in the ECO stage (commits ``9799c4a``
+to ``993ed3a``, ``ir_hot_spots.rst``), so ``make signoff`` now builds a
+different layout, run ``closure_2_grid_eco``, on which sign-off gave
+SIGNOFF PASS with ``--record`` (``runs/signoff.csv`` now holds its
+figures). Release 1.0 stays the layout of ``closure_2_eco`` at commit
+``0bee46f``: the ``--release`` run has not been made on the new layout,
+and ``make handoff`` has not rebuilt the views from it.

@@ -20,3 +20,8 @@ closure_2_rebuild,2026-12-26,8f3e932,"clean rebuild, stopped in the fourth pass 
 closure_2_rebuild_2,2026-12-26,d69ba27,"clean rebuild through routing and fill",-0.1,not measured,-44.5,0,0,22743,"890 at global route",116,36.9,not measured,not measured,"every stage from an empty build folder in one make signoff; tree and global route figures and the five passes' markers (22743, 3367, 2482, 105, 0) equal closure_2's; slack figures are the tree stage's estimates; see ir_hot_spots.rst"
 closure_2_grid_filled,2026-12-26,d69ba27,"grid stage, 3 pairs, on the filled database (stopped)",not measured,not measured,not measured,not run,"1839 after the second pass",9648,none,"stopped at 62",42.1,not measured,not measured,"the router stopped in its third pass with DRT-1231 on the counter_q[124] D pin, outside the region, on a net the stage had not touched; 14 threads; see ir_hot_spots.rst"
 closure_2_grid_before_fill,2026-12-26,067a8ec,"grid stage, 3 pairs, on the database before fill (stopped)",not measured,not measured,not measured,not run,"1692 after the second pass",9501,none,"stopped at 51",39.4,not measured,not measured,"grid.tcl of 067a8ec without the freed net; 147 fewer M1 spacing markers than on the filled database, and the same DRT-1231 stop in the third pass; see ir_hot_spots.rst"
+closure_2_grid_report,2026-12-27,344cd5b,"grid stage, 3 pairs, marker report after each pass (stopped)",not measured,not measured,not measured,not run,"1692 after the second pass",9501,none,"stopped at 58",40.8,not measured,not measured,"grid.tcl of 344cd5b with -drc_report_iter_step 1; 1067 of the 1068 M1 and M2 spacing markers after the second pass had a net with a clock tree non-default rule on one side; stopped by hand; see ir_hot_spots.rst"
+closure_2_grid_ndr,2026-12-27,9799c4a,"grid stage, 3 pairs, clock rules lifted on untouched nets (stopped)",not measured,not measured,not measured,not run,"115 from the fifth pass to the ninth",8699,none,"stopped at 51",38.0,not measured,not measured,"grid.tcl of 9799c4a without the M6 load rule; the 115 markers all over lookup way 1 (x 117 to 135 um, y 180 to 200 um); stopped by hand; see ir_hot_spots.rst"
+closure_2_grid_load,2026-12-27,9799c4a,"grid stage, 3 pairs, M6 load rule; ECO, final, sign-off (stopped in DRC)",not measured,not measured,-8.5,not run,0,6992,none,38,38.0,not measured,not measured,"742 nets rerouted (9 clock nets) with no marker after six passes; sign-off: hold -8.5 ps at SS on a scan path from a port register, port register spread 48.2 ps (at most 47.05), IR 7.92 mV (VDD) and 8.23 mV (VSS); see ir_hot_spots.rst"
+closure_2_grid,2026-12-27,d4b4a95,"grid stage, 3 pairs, M6 load rule, clock wires kept; ECO, final, sign-off (stopped in the IR check)",not measured,not measured,-8.5,not run,0,6364,none,37,38.0,not measured,not measured,"723 nets rerouted, no clock net, with no marker after six passes; sign-off found the same two misses as closure_2_grid_load (hold -8.5 ps at SS, port register spread 48.2 ps); see ir_hot_spots.rst"
+closure_2_grid_eco,2026-12-27,993ed3a,"ECO with the named slower cells, final, sign-off on the grid of closure_2_grid",1.0,0.0,2.8,not run,0,not run,none,not run,not run,not measured,not measured,"SIGNOFF PASS (28 checks); setup +1.0 ps at SS, hold +2.8 ps at FF, sign-off port register spread 42.1 ps; IR 7.94 mV (VDD) and 8.23 mV (VSS), from 10.20 and 10.48; see ir_hot_spots.rst"

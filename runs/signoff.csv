@@ -9,11 +9,11 @@ pta_slice,core_area_um2,43492.7
 pta_slice,die_area_um2,45349.6
 pta_slice,excepted_endpoints,434
 pta_slice,exceptions,10
-pta_slice,hold_slack_ns,0.001677
+pta_slice,hold_slack_ns,0.002803
 pta_slice,max_delays_ns,14.823
 pta_slice,period_ns,0.941
-pta_slice,power_mw,143.289
-pta_slice,setup_slack_ns,0.000355
+pta_slice,power_mw,143.32
+pta_slice,setup_slack_ns,0.000999
 pta_slice,synth_cells,74013
 pta_slice,timed_endpoints,56072
-pta_slice,wire_length_um,650477
+pta_slice,wire_length_um,651102

@@ -15,11 +15,16 @@ The picture shows the signal wires of the routed design of run `closure_1`
 macros in the two west columns, the picture state and flow table way 1 in
 column 3, and the flow state and way 0 on the east edge. Run `closure_2`
 kept that placement and rebuilt the clock tree and the routing. The routed
-design, the clock tree and sign-off's IR map of each rail of its signed-off
-layout (run `closure_2_eco`, ECO at commit 153fe36; the pictures' titles say
-`closure_2`) and its global route congestion are in `doc/` (`routed.png`,
-`clock.png`, `ir_VDD.png`, `ir_VSS.png`, `congestion.png`); `doc/placed.png`
-and `doc/layout.png` are of run `closure_1` (`make pictures` draws them).
+design, the clock tree and the global route congestion of run
+`closure_2_eco` (ECO at commit 153fe36; the pictures' titles say
+`closure_2`) are in `doc/` (`routed.png`, `clock.png`, `congestion.png`).
+Sign-off's IR map of each rail is in `doc/ir_VDD.png` and `doc/ir_VSS.png`
+for run `closure_2_grid_eco`, whose grid stage added M6 straps over the
+eastern SRAM columns, and in `doc/ir_VDD_before.png` and
+`doc/ir_VSS_before.png` for the same layout without them (run
+`closure_2_rebuild_2`, equal to `closure_2_eco`), on one colour scale.
+`doc/placed.png` and `doc/layout.png` are of run `closure_1` (`make
+pictures` draws them).
 
 ## RTL freeze
 
@@ -41,32 +46,39 @@ failing test.
 
 ## Targets and results
 
-The latest sign-off run is `closure_2_eco`, and its verdict is SIGNOFF PASS
+The latest sign-off run is `closure_2_grid_eco`, and its verdict is SIGNOFF PASS
 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record do not
-apply). The clock tree and routing ran with the flow inputs of commit a27302e
-on the placement of run `closure_1` (`runs/closure_2.rst`, trials in
-`runs/clock_tree.rst`); the ECO and final stages ran at commit 153fe36, and
-`make signoff SIGNOFF_ARGS=--record` ran sign-off and the project's own
-checks on the result. `runs/signoff.csv` holds the run's figures. Release 1.0 is this layout with
-the repository at commit 0bee46f: `signoff run signoff/pta_slice.toml
---release` gave SIGNOFF PASS on it, 29 checks passed and the recorded figures
-compared (`runs/release_1_0.rst`). At commit 067a8ec, `make signoff` rebuilt
-every stage from an empty build folder (the grid stage as its pass-through)
-and sign-off gave SIGNOFF PASS again, its 20 recorded figures equal to this
-run's; the project's own checks passed on it. The IR hot spots below are not cleared.
+apply).
+Its clock tree and routing are those of `closure_2` (flow inputs of commit
+a27302e on the placement of run `closure_1`, `runs/closure_2.rst`), rebuilt
+from an empty build folder in run `closure_2_rebuild_2`; the grid stage
+(commit d4b4a95) then added M6 straps over the eastern SRAM columns and
+rerouted the 723 signal nets in their way, and the ECO and final stages
+ran at commit 993ed3a, where `make signoff SIGNOFF_ARGS=--record` ran
+sign-off and the project's own checks (`runs/ir_hot_spots.rst`).
+`runs/signoff.csv` holds the run's figures. The IR hot spots at the east
+SRAM column are cleared with timing closed.
 
-| Target (the specification's) | Limit | Measured (run `closure_2_eco`) | Status |
+Release 1.0 is the layout of run `closure_2_eco`, without the added
+straps, with the repository at commit 0bee46f: `signoff run
+signoff/pta_slice.toml --release` gave SIGNOFF PASS on it, 29 checks
+passed and the recorded figures compared (`runs/release_1_0.rst`), and
+`make handoff` built the views in `handoff/` from it. The current flow
+builds the layout with the straps, on which neither the `--release` run
+nor `make handoff` has run yet.
+
+| Target (the specification's) | Limit | Measured (run `closure_2_grid_eco`) | Status |
 |---|---|---|---|
 | Clock | 941 ps (1.0625 GHz) | 941 ps | |
-| Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +0.4 ps at SS in func (+113.2 ps at TT, +155.9 ps at FF); +734 ps in shift | met |
-| Hold slack, routed, extracted, both modes | 0 | +1.7 ps (FF, both modes), +11.8 ps (SS) | met |
+| Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +1.0 ps at SS in func (+112.1 ps at TT, +154.6 ps at FF); +729.5 ps in shift | met |
+| Hold slack, routed, extracted, both modes | 0 | +2.8 ps (FF, both modes), +12.7 ps (SS), +14.2 ps (TT) | met |
 | Router markers, DRC (kit deck), LVS (traced to pins) | none, clean | no marker; DRC and LVS clean (the kit has no LVS deck; sign-off traces the cells' pins) | met |
-| Clock pin slew at TT | 60 ps | 36.4 ps at worst | met |
+| Clock pin slew at TT | 60 ps | 36.5 ps at worst | met |
 | Slew at SS | Liberty's 320 ps | no pin over | met |
 | Port buffers | every switching port | every port buffered | met |
-| Port registers against their mean arrival | 30 ps (project's check); sign-off's bar 47 ps | 22.7 ps at SS, 22.9 ps at TT, 25.2 ps at FF by the project's check; 47.0 ps by sign-off's | met |
-| Static IR drop at the power-virus power | 2.4% per rail | 1.50% (10.48 mV, the worse rail) | met |
-| Static IR drop at 1.25 times that power | 3% per rail | 1.82% (VDD), 1.87% (VSS) (`make ir-report`, by linear scaling) | met |
+| Port registers against their mean arrival | 30 ps (project's check); sign-off's bar 47 ps | 21.4 ps at SS, 22.0 ps at TT, 24.6 ps at FF by the project's check; 42.1 ps by sign-off's (47.0 ps before the grid stage) | met |
+| Static IR drop at the power-virus power | 2.4% per rail | 1.18% (8.23 mV, the worse rail; 1.50% and 10.48 mV before the grid stage's straps) | met |
+| Static IR drop at 1.25 times that power | 3% per rail | 1.42% (VDD), 1.47% (VSS) (`make ir-report`, by linear scaling) | met |
 | Power, power-virus window | | 143.3 mW: SRAMs 112.9 mW (Liberty views, an estimate), clock 10.1, sequential 8.9, combinational 11.4, leakage 1.4 mW | |
 | Die area (the outline at the RTL freeze) | 45,350 um2 | 45,349.6 um2 (174.96 x 259.20 um) | met |
 | Descriptor rate | one every 3 cycles | 3.000 cycles per descriptor | met |
@@ -89,7 +101,8 @@ Closed since the first sign-off, each by a run recorded in `runs/`:
   SRAM's clock buffer now stands at its pin, the power grid leaves M3 and M4
   pin access free, and global routing reserves M2 and M3 for pin access;
   threshold voltage swaps in the ECO stage close the last picoseconds
-  (+0.4 ps at SS in `closure_2_eco`, a thin margin).
+  (+0.4 ps at SS in `closure_2_eco`, +1.0 ps in `closure_2_grid_eco`, a
+  thin margin).
 - Router markers. Stacked SRAMs have a 2.16 um channel, and the floorplan
   check fails without one (`macro_stack_gaps`, seen to fail on the damaged
   floorplan of `make flow-floorplan-check-bad`).
@@ -111,6 +124,17 @@ Closed since the first sign-off, each by a run recorded in `runs/`:
   in CI, each seen to fail on a delayed copy of the design.
 - The power-virus run mixes all six pixel formats, and sign-off judges power
   and IR over its window (`runs/power_virus.rst`).
+- IR hot spots. Both rails peaked at the east SRAM column (timing state,
+  sequence state, way 0: 10.20 mV on VDD, 10.48 mV on VSS), where M8 carries
+  the SRAM current sideways from the last bump column. The grid stage
+  (`flow/grid.tcl`) adds three M6 pairs between the core pairs over the two
+  eastern columns, leaves them out where M6 signal wiring is too dense or a
+  clock wire is in the way, and reroutes the 723 signal nets in their way
+  with no router marker; the ECO stage then slows two cells that sign-off
+  named (`PTA_ECO_SLOWER_CELLS`). Sign-off's worst drop is now 7.94 mV (VDD)
+  and 8.23 mV (VSS), with the SRAMs no higher than the logic, and timing
+  closed (`runs/ir_hot_spots.rst`, maps before and after in `doc/`).
+  Spreading clock buffers was not tried.
 - Hand-off views: `make handoff` built every view from the signed-off layout
   of run `closure_2_eco`, and each view's check passed; the small views are
   in `handoff/` and the integration notes in `doc/integration.rst`.
@@ -121,8 +145,8 @@ Open:
   (14,310 and 111 in `closure_1`). Most SRAMs are still clocked after their
   launch flops (`runs/hold_buffers.rst`, measured on `closure_1`); launch
   flops at the macro pins were not tried.
-- Thin margins: setup +0.4 ps at SS, hold +1.7 ps at FF, sign-off's port
-  skew 47.0 ps against its 47 ps.
+- Thin margins: setup +1.0 ps at SS, hold +2.8 ps at FF (sign-off's port
+  skew is now 42.1 ps against its 47 ps).
 - The port register taps aim on placement estimates with the flow's own
   measure (late arrival at the slow corner), which differs from the check's
   (midpoint of early and late at each corner) by up to 11 ps on the trunks,
@@ -135,25 +159,27 @@ Open:
 - The ECO stage cannot route: a detailed route after buffering reopened the
   whole design (a million markers, 41 GB), so it swaps threshold voltages
   only (`runs/eco.rst`).
-- IR hot spots: both rails peak at the east SRAM column (sequence state,
-  timing state, way 0), 10.20 mV (VDD) and 10.48 mV (VSS), not at the
-  realigner, unpacker and reorder banks. On the routed layout, halving one
-  layer's resistance at a time shows M8 setting most of that drop and M6
-  the next part; M8 and M9 are at the deck's densest already. Added M6
-  straps over the two eastern columns (three pairs between each core pair)
-  took the worst drop to 7.87 mV (VDD) and 8.21 mV (VSS) in trials of
-  sign-off's IR script on that layout, outside the repository
-  (`runs/ir_hot_spots.rst`). The grid stage (`flow/grid.tcl`) adds those
-  straps on the routed design and reroutes the signal nets in their way.
-  On a clean rebuild, two runs of it with three pairs (on the filled
-  database, then before fill) stopped in the router's third pass with
-  DRT-1231 on the same pin far from the straps, with about 1,700 markers
-  left after the second pass. The net of that pin is now rerouted too
-  (`PTA_GRID_FREED_NETS`), which has not run. The stage is off in the
-  committed flow (`PTA_GRID_ADDED_PAIRS = 0` in `flow/config.mk`, whose
-  pass-through wrote the filled database unchanged), so the hot spots are
-  not cleared. Its wire check (`make grid-wires`, `make grid-wires-bad`)
-  has not run, for want of a result. Spreading clock buffers was not tried.
+- The grid stage's wire check fails: `make grid-wires` finds 6 signal nets
+  whose wires the stage changed but does not list (the router reopened
+  them while it cleared its markers), so `make signoff` ends with that own
+  check failed although sign-off passes; `make grid-wires-bad` fails on the
+  net left off, as it must (`runs/ir_hot_spots.rst`).
+- Release 1.0 and the hand-off views are of the layout without the grid
+  stage's straps (run `closure_2_eco`). On the current layout (run
+  `closure_2_grid_eco`) neither `signoff run signoff/pta_slice.toml
+  --release` nor `make handoff` has run, so `handoff/` and
+  `doc/integration.rst` still give that layout's grid and drop figures.
+- The cells that the ECO stage slows for sign-off's misses after the grid
+  stage (`PTA_ECO_SLOWER_CELLS`: the event port trunk `port_clock_7` and
+  the port register `evt_tdata[9]`) were named from one sign-off run, like
+  `PTA_ECO_FASTER_CLOCK_CELLS`: a new tree or route needs both lists read
+  again. The cause of the misses, the added straps' capacitance on the
+  clock wires under and beside them, is inferred and was not measured net
+  by net (`runs/ir_hot_spots.rst`).
+- The grid stage's M6 load limit (0.75 of the free tracks) rests on one
+  stopped run, whose markers stood over the SRAM where the routed design
+  had about 35 wires per core pitch; the bins it leaves out were set by
+  that rule, not by a sweep.
 - The wire RC correlation has run at global route and at the final stage
   (`runs/rc_correlation.rst`), and its setup margin has not been put into
   the flow.
@@ -185,21 +211,24 @@ observable change (`make mutant-proofs`, `make mutant-proofs-bad`), takes the
 design through synthesis, floorplan and global placement, and runs sign-off's
 early checks, the project's placed-design checks and its netlist checks (scan
 shift, four-state reset, SLVT share) on the result, with each netlist check's
-bad input. It took 29 to 43 minutes on 15 cores in four runs, each with a
-detailed route or a sign-off run beside it.
+bad input. It took 29 to 43 minutes on 15 cores in five runs, each with a
+detailed route or a sign-off run beside it (38 minutes at commit d4b4a95).
 
 `make signoff` rebuilds every result as far as the GDS, the grid and ECO
-stages included (the grid stage adds no straps in the committed flow, and
-the grid wire checks are then reported as skipped), checks that the committed power sources match the floorplan, runs
+stages included, checks that the committed power sources match the floorplan, runs
 `signoff run signoff/pta_slice.toml` in full (both modes, all corners,
 extracted parasitics) and then the project's own checks on the routed design
 (scan shift, four-state reset, SLVT share, floorplan and scan targets, port
-register spread and its bad input). From an empty build folder on 15 cores
-(stages on 8 threads) it took about 3 h 45 min: synthesis to the clock tree
-39 min, global routing 23 min, detailed routing 1 h 56 min at a peak of
-37 GB, fill and the grid stage's pass-through 1 min, the ECO stage 3 min,
-the final stage 9 min and sign-off 28 min (`runs/ir_hot_spots.rst`, with
-CI running beside it). Add `SIGNOFF_ARGS=--record` after a change that moves the main
+register spread and its bad input, and the grid stage's wire check and its
+bad input). From an empty build folder on 15 cores (stages on 8 threads) it
+took about 3 h 45 min with the grid stage adding no straps: synthesis to
+the clock tree 39 min, global routing 23 min, detailed routing 1 h 56 min
+at a peak of 37 GB, fill and the grid stage's pass-through 1 min, the ECO
+stage 3 min, the final stage 9 min and sign-off 28 min, with CI running
+beside it. The grid stage with its straps takes 37 min on 14 threads at a
+peak of 38 GB (`runs/ir_hot_spots.rst`), so the whole rebuild takes about
+4 h 20 min; no run has yet made every stage of the current flow from an
+empty build folder in one go. Add `SIGNOFF_ARGS=--record` after a change that moves the main
 figures, and commit `runs/signoff.csv`. Make `build/` a link to a folder with
 room for the flow (about 10 GB) before you start.
 
