@@ -97,8 +97,10 @@ Drive each clock as ``BUFx4_ASAP7_75t_R`` would. Setup uncertainty is 30
 ps and hold uncertainty 8 ps, and the block takes 5% on-chip variation on
 both edges. The specification places the block's port registers within
 30 ps of the mean arrival of their clock, and the port budgets below count
-from that mean. The first sign-off run measured 35 ps, which the README
-lists as open. The skew between the block's mean arrival and the register
+from that mean. In run ``closure_2_grid_eco`` they lie within 21.4, 22.0
+and 24.6 ps at SS, TT and FF by the project's check, and sign-off measures
+their spread as 42.1 ps against its limit of 47.05 ps. The skew between
+the block's mean arrival and the register
 at the far end of a port path is yours, and counts against the delay
 outside the block.
 
@@ -192,7 +194,10 @@ with ``MANIFEST.txt``; the GDS, netlists and SPEF are in ``build/handoff``.
 The port registers lie within 22.7 ps (SS), 22.9 ps (TT) and 25.2 ps (FF)
 of their mean clock arrival by the project's check, and within 47.0 ps by
 sign-off's measure. Setup at SS (+0.4 ps) and hold at FF (+1.7 ps) leave
-thin margins for flat timing at the chip top. Reading the SPEF left 1,082
+thin margins for flat timing at the chip top, and both are estimates,
+because the SRAM paths are timed with the kit's typical-only SRAM view (one
+operating condition at 0.7 V and 25 C, used at every corner with a 10%
+cell derate in place of 5%). Reading the SPEF left 1,082
 drivers unannotated, which were not looked into.
 
 The current flow adds M6 straps of each rail over the two eastern SRAM
@@ -201,7 +206,8 @@ worst static drop in the power-virus run is 7.94 mV (VDD) and 8.23 mV
 (VSS) against the 1.50% (10.48 mV, the worse rail) given in
 ``pta_slice.supply.txt``,
 with sign-off's port register spread at 42.1 ps, setup +1.0 ps at SS and
-hold +2.8 ps at FF. The views have not been rebuilt from that layout:
+hold +2.8 ps at FF (estimates, as above). The views have not been rebuilt
+from that layout:
 ``make handoff`` after ``make signoff`` does so, and until then the LEF's
 obstructions, the grid table and the timing views are those of
 ``closure_2_eco``.

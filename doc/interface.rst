@@ -78,7 +78,8 @@ Word 0 of a memory word holds bits ``[31:0]``, word 1 bits ``[63:32]`` and
 so on. A memory word is never torn. A read of word 0 reads the whole word
 from its SRAM into a snapshot register and returns its bits ``[31:0]``. A
 read of any other word returns that word of the snapshot, whatever its row
-or region, so you read words 1 to 3 after word 0. A write of any word but
+or region, so you read words 1 to 3 after word 0. After a flow table read,
+words 2 and 3 of the snapshot read 0. A write of any word but
 the last goes into a staging register. A write of the last word (word 1 of
 the flow table, word 3 of the state words) commits the staging register
 with that last word to the addressed row. One snapshot and one staging
@@ -120,7 +121,8 @@ Address  Name                  Access  Reset         Contents
 is 0x0008_0810 for 16 lanes. Every counter is 32 bits wide, wraps, and is
 cleared only by a core reset. A read never changes a counter. Writes to
 read-only registers and reads of unlisted global addresses behave as
-reserved addresses.
+reserved addresses. Bits outside a register's fields read as 0 and ignore
+writes.
 
 ``FLOW_WRITE_MASK`` selects field groups of the timing model and sequence
 words, as the state word tables below give. A commit writes the fields of
@@ -152,6 +154,14 @@ dst_port[15:8], [7:0]``. ``hash0`` is ``K0 ^ K1 ^ K2 ^ K3 ^ K4 ^ K5``.
 ``hash1`` is the CRC-8 of ``K0`` to ``K5`` with polynomial 0x07, initial
 value 0, no reflection and no final inversion. Two entries may name the
 same flow index, and they then share its state.
+
+Placement is left to you, and not every set of keys fits, because a key can
+sit only in its two rows. Of random sets of multicast keys, about one in
+four sets of 256 and a few in a hundred sets of 192 cannot all be placed.
+To free a row for a new key, you can move the entry in it to its other row,
+and so on along a chain of moves. Write the moved entry into its other row
+before you clear the old one, so that no lookup misses it. A key whose two
+rows are both taken by entries that cannot move cannot be added.
 
 =======  ======================
 format   Pixel format
@@ -208,7 +218,7 @@ Bits        Width  Field                Meaning
 ==========  =====  ===================  ==========================================
 [14:0]      15     ``line``             Line number of the open line
 [15]        1      ``field``            Field bit of the open line
-[16]        1      ``line_open``        A line has pixels and is not closed
+[16]        1      ``line_open``        A segment of the line has started and the line is not closed
 [17]        1      ``frame_black``      Every line closed in this frame was black
 [18]        1      ``range_reported``   A range fault was reported in this frame
 [19]        1      ``frame_open``       A line was closed in this frame
@@ -271,11 +281,15 @@ Type  Name                 Source            ``detail`` and ``value``
 ====  ===================  ================  ============================================================
 
 The counters of a COUNTER event are 0 ``lost``, 1 ``late``, 2
-``ssrc_mismatch``, 3 ``vrx_violations`` and 4 ``cmax_violations``.
+``ssrc_mismatch``, 3 ``vrx_violations`` and 4 ``cmax_violations``. Bits
+that a type does not use are 0.
 
 ``ptp_alarm[k]`` is high for exactly one cycle each time an event whose
 type maps to alarm class ``k`` in ``ALARM_CLASS_LOW`` or ``ALARM_CLASS_HIGH``
-is written into the event queue, if ``ALARM_ENABLE[k]`` is set.
+is written into the event queue, if ``ALARM_ENABLE[k]`` is set. The strobe
+comes three cycles after the cycle in which the event is written. Where
+several events of one class are written close together, their strobes
+follow one a cycle.
 
 Requests that meet
 ------------------
@@ -303,6 +317,11 @@ Reorder write and read, one bank                The write is performed. The read
 Event queue full                                The event is dropped and counted in ``EVENTS_DROPPED``. Once space returns, one
                                                 EVENTS_DROPPED event is queued before any other.
 Events of several sources in one cycle          Each source keeps its own order. The order between sources is free.
+Hold ending with bad packets waiting            HOLD_LOSS is queued after the PAYLOAD_DISCARDED events of the bad packets that
+                                                waited in the hold. A bad packet whose restart or distance ends the hold is
+                                                released last, and its event follows the HOLD_LOSS. If that packet's payload
+                                                was dropped, its event (reason 0) comes at its classification, ahead of the
+                                                hold's events.
 Two counters of one descriptor flushing         Only one event leaves per descriptor, so the other counter keeps its value and
                                                 flushes at a later packet of the flow.
 Core reset during a register access             The request waits unacknowledged until the core leaves reset, and is then

@@ -191,7 +191,9 @@ use takes five cycles, within the six allowed. The next descriptor of the
 same flow reads at R+3 and takes the result registered at R+3 in place of
 the SRAM data, so only the immediately preceding descriptor is ever
 forwarded. The end of the header (beat 1 registered, E) to the model state
-written back takes at most ten cycles.
+written back takes at most ten cycles. The descriptor's event, if any, is
+written into the event queue in the cycle after the write-back (R+5, at most
+E+11).
 
 Sequence check
 ~~~~~~~~~~~~~~
@@ -311,12 +313,14 @@ free. With no slot free its payload is dropped, counted in ``NO_SLOT`` and
 reported as PAYLOAD_DISCARDED with reason 0 once its descriptor names the
 flow. A slot is freed without unpacking when the descriptor hits no flow,
 when the flow's ``check_enable`` is 0 or its format is 6 or 7, when the
-packet is late, and when the packet is malformed, oversize or has a MAC
+packet is late, and when the packet is oversize, malformed or has a MAC
 error (reported as PAYLOAD_DISCARDED with reasons 1, 2 and 3). Only flows
 whose pictures are checked (``check_enable`` 1 and format 0 to 5) are held,
 counted in ``LATE_DISCARDED`` or reported as PAYLOAD_DISCARDED. A late
-packet's slot is freed when it is classified, even before its last beat. A slot is
-handed to the unpacker only when its descriptor has classified it, its last
+packet's slot is freed when it is classified, even before its last beat. A late
+packet that turns out bad is counted as malformed, oversize or MAC error and
+is not reported. A slot is handed to the unpacker only when its descriptor
+has classified it, its last
 beat has been written and the packet is good. Results of a packet that turns
 out bad are therefore never seen: no event, alarm or state change comes from
 its payload.
@@ -363,8 +367,9 @@ a hold, but never starts a hold and never waits. The descriptor that starts
 a hold and one that fills it do not count as arrivals, and a fill that
 leaves packets waiting clears the count.
 
-A hold also ends after eight further arrivals (descriptors of any flow)
-without the gap filling, after 2^16 core cycles (about 62 us) without the gap
+A hold also ends after eight further arrivals (every descriptor, one that
+hits no flow included) without the gap filling, after 2^16 core cycles
+(about 62 us) without the gap
 filling, or when a slot is taken and only three slots remain free (every
 hold ends then). The waiting packets are then released in sequence order,
 the numbers skipped (between the expected number and the highest waiting
@@ -430,7 +435,8 @@ Each segment belongs to the line and field that its SRD header names. A line
 stays open across packets. It is closed when a segment of another line or
 field starts, at the end of a packet's segment that is followed by another
 segment in the same packet, and at the end of a packet with the RTP marker
-bit set. For the open line the checks keep:
+bit set. A segment opens its line even when it holds no whole group. For the
+open line the checks keep:
 
 - the CRC-32 (IEEE 802.3: reflected, polynomial 0x04C11DB7, initial value
   0xFFFFFFFF, final inversion) over the line's payload bytes in
@@ -462,10 +468,10 @@ saturating at 127. If every line of the frame was black and at
 least one was closed, BLACK_FRAME is queued. If a previous frame exists and
 its signature equals this one, FREEZE_FRAME is queued. ``previous`` then
 takes the signature, ``previous_valid`` is set, and the signature and the
-frame flags start again. ``FRAMES_CHECKED`` counts it. The picture checks
-queue at most one event per closed line or frame, FRAME_SUMMARY first.
-Where several are due at a frame's end they are queued in consecutive
-cycles in the order FRAME_SUMMARY, BLACK_FRAME, FREEZE_FRAME.
+frame flags start again. ``FRAMES_CHECKED`` counts it. Where several events
+are due at a frame's end they are queued in consecutive cycles in the order
+FRAME_SUMMARY, BLACK_FRAME, FREEZE_FRAME, after any RANGE_FAULT of the
+frame's last line.
 
 Picture state
 ~~~~~~~~~~~~~
@@ -607,9 +613,11 @@ The ``core_clk`` pin is at the middle of the south edge. The tree is built
 on M5 wire estimates, with a BUFx24 root and BUFx12 branches and leaves. The
 clock gates sit on a tree of their own, which the tree builder balances
 against the ungated flops with delay buffers. The SRAM clock pins are taken
-off the net while the tree is built, and each SRAM then gets its own BUFx12
-beside the register leaf nearest to it, fed from that leaf's input, so that
-it is clocked with the flops around it. Port registers should lie within 30
+off the net while the tree is built. Each SRAM then gets its own BUFx12 at
+its clock pin, just outside the macro's halo, fed from the net two buffer
+levels above the register leaf nearest to the pin, so that the SRAM is
+clocked one buffer stage ahead of the flops around it. Port registers
+should lie within 30
 ps of the mean arrival at every corner.
 ``reg_clk`` has its own small tree in the south band.
 

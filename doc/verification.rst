@@ -676,8 +676,8 @@ Where the specification leaves a choice, the model takes these readings:
 - A hold's time-out runs from the classification of the descriptor that
   starts the hold, and starts again at a fill that leaves packets waiting,
   when the arrival count is cleared.
-- A descriptor that hits no flow is not an arrival for the holds. No run
-  mixes such descriptors with a hold.
+- Every descriptor, one that hits no flow included, is an arrival for the
+  holds. No run mixes descriptors that hit no flow with a hold.
 - FRAME_SUMMARY counts every line closed since the last frame closed,
   including lines of earlier packets. A host write of picture state starts
   the count again.
@@ -707,10 +707,6 @@ model and the testbench do meanwhile.
   that hold ends by counting them in ``HOLD_LOST``. The model follows the
   rules as written, and the ``reorder`` run holds this case. The statement
   that a fill never moves ``highest`` does not hold here.
-- A bad packet waiting in a hold is reported when it reaches the head of
-  the release queue. When the hold ends with numbers skipped, the order of
-  that report and the hold's HOLD_LOSS is not stated, so no run has a bad
-  packet waiting in a hold that ends with a loss.
 - In the pipeline counterexample, a descriptor that reads one cycle after
   the commit's read must compute with the old configuration. The fault, a
   computation with the new one, gives the same word at the ports as the

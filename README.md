@@ -70,8 +70,8 @@ nor `make handoff` has run yet.
 | Target (the specification's) | Limit | Measured (run `closure_2_grid_eco`) | Status |
 |---|---|---|---|
 | Clock | 941 ps (1.0625 GHz) | 941 ps | |
-| Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +1.0 ps at SS in func (+112.1 ps at TT, +154.6 ps at FF); +729.5 ps in shift | met |
-| Hold slack, routed, extracted, both modes | 0 | +2.8 ps (FF, both modes), +12.7 ps (SS), +14.2 ps (TT) | met |
+| Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +1.0 ps at SS in func (+112.1 ps at TT, +154.6 ps at FF); +729.5 ps in shift (SRAM paths on the kit's typical-only SRAM view at 0.7 V and 25 C, an estimate) | met |
+| Hold slack, routed, extracted, both modes | 0 | +2.8 ps at FF in both modes, +12.7 ps at SS, +14.2 ps at TT (SRAM paths on the typical-only SRAM view, an estimate) | met |
 | Router markers, DRC (kit deck), LVS (traced to pins) | none, clean | no marker; DRC and LVS clean (the kit has no LVS deck; sign-off traces the cells' pins) | met |
 | Clock pin slew at TT | 60 ps | 36.5 ps at worst | met |
 | Slew at SS | Liberty's 320 ps | no pin over | met |
