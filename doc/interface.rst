@@ -314,8 +314,9 @@ Picture state commit and a packet of the flow   The packet's own write-back foll
 Picture state read and a packet of the flow     The read returns the SRAM word. A packet's result still waiting in the
                                                 write-back queue is not included, so read picture state of a quiet flow.
 Reorder write and read, one bank                The write is performed. The read waits one cycle.
-Event queue full                                The event is dropped and counted in ``EVENTS_DROPPED``. Once space returns, one
-                                                EVENTS_DROPPED event is queued before any other.
+Event queue full                                The event is dropped and counted in ``EVENTS_DROPPED``. Later events are dropped
+                                                too until the report, one EVENTS_DROPPED event, is queued before any other
+                                                (Specification, Events and alarms).
 Events of several sources in one cycle          Each source keeps its own order. The order between sources is free.
 Hold ending with bad packets waiting            HOLD_LOSS is queued after the PAYLOAD_DISCARDED events of the bad packets that
                                                 waited in the hold. A bad packet whose restart or distance ends the hold is

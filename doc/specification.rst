@@ -205,17 +205,22 @@ taken as signed. The restart distance ``D`` is 1,024.
 Condition                            Class              Action
 ===================================  =================  ======================================================================
 ``seen`` is 0                        restart            ``ssrc`` and ``highest`` take the packet's values, RESTART with the first-packet bit
-SSRC differs from ``ssrc``           restart            ``ssrc`` and ``highest`` take the packet's values, ``ssrc_mismatch`` counts, SSRC_MISMATCH
+SSRC differs from ``ssrc``           restart            ``ssrc`` takes the packet's value, ``highest`` as below, ``ssrc_mismatch`` counts, SSRC_MISMATCH
 ``d`` = 1                            next               ``highest`` takes the number
 2 <= ``d`` <= ``D``                  ahead              ``lost`` grows by ``d - 1``, ``highest`` takes the number, SEQUENCE_LOSS
 -(``D`` - 1) <= ``d`` <= 0           late               ``late`` counts, SEQUENCE_LATE
 any other ``d``                      restart            ``highest`` takes the number, RESTART
 ===================================  =================  ======================================================================
 
-The first row that matches applies. A restart never counts a loss, so a
-flow whose sender restarts, or whose number was corrupted, recovers with
-the next packet. ``seen`` is set by every descriptor of the flow, and
-``rtp_time`` takes the low 16 bits of every descriptor's RTP timestamp.
+The first row that matches applies. A packet in the late window never
+moves ``highest``, whatever its SSRC, because it can fill a held gap
+(Release rule). An SSRC change outside it sets ``highest`` to the packet's
+number. A restart never counts a loss, so a flow whose number was
+corrupted, or whose sender restarts outside the late window, recovers with
+the next packet. A sender that restarts with a new SSRC less than ``D``
+below ``highest`` is late until its numbers pass ``highest``. ``seen`` is
+set by every descriptor of the flow, and ``rtp_time`` takes the low 16
+bits of every descriptor's RTP timestamp.
 
 ST 2110-21 model
 ~~~~~~~~~~~~~~~~
@@ -359,13 +364,13 @@ held, number below                   Not unpacked, counted in ``LATE_DISCARDED``
 The rows of a held flow are taken in this order. Because a packet at least
 ``D`` above the expected number ends the hold, every waiting number lies
 within ``D`` of it, so a packet that fills the gap is always in the late
-window of the sequence check and never moves ``highest``. A bad packet goes
-through classification and the hold like a good one: it waits in its slot
-when held and is freed, not unpacked, when it reaches the head of the
-release queue. A descriptor whose payload was dropped can fill a gap or end
-a hold, but never starts a hold and never waits. The descriptor that starts
-a hold and one that fills it do not count as arrivals, and a fill that
-leaves packets waiting clears the count.
+window of the sequence check and never moves ``highest``, whatever its class
+or SSRC. A bad packet goes through classification and the hold like a good
+one: it waits in its slot when held and is freed, not unpacked, when it
+reaches the head of the release queue. A descriptor whose payload was
+dropped can fill a gap or end a hold, but never starts a hold and never
+waits. The descriptor that starts a hold and one that fills it do not count
+as arrivals, and a fill that leaves packets waiting clears the count.
 
 A hold also ends after eight further arrivals (every descriptor, one that
 hits no flow included) without the gap filling, after 2^16 core cycles
@@ -491,13 +496,21 @@ The event queue holds eight words and presents its head on ``evt_tdata``.
 The buffer model, the reorder buffer and the picture checks each hand their
 events to the queue, which takes up to one event from each source in a
 cycle while at least three of its words are free. An event that arrives
-while fewer than three words are free is dropped and counted in
-``EVENTS_DROPPED``. With ``evt_tready`` high the queue drains one event a
-cycle, so events are dropped only where the sources raise more than one a
-cycle for long enough to fill it. Once the queue
-has space again, one EVENTS_DROPPED event with the number dropped since the
-last one is queued before any other. ``ptp_alarm`` strobes as the Interface
-document gives, when an event is written into the queue.
+while fewer than three words are free, or while a report of earlier drops
+waits, is dropped and counted in ``EVENTS_DROPPED``.
+
+The report is one EVENTS_DROPPED event with the number dropped since the
+previous one. It is due from the first drop after the previous report, and
+it is queued in the first cycle in which at most two words are stored (the
+word on ``evt_tdata`` included), that is, with six free. No event is queued
+between the first drop and the report, and the report counts every event
+dropped before it. Events that arrive in the cycle in which it is queued
+are taken behind it. A drop leaves at least five words stored, so the host
+always has a word to take while a report waits, and at least three events
+come between two reports. Events are therefore dropped only where the
+sources raise more than the host takes, and the loss beyond that excess is
+one event for each report. ``ptp_alarm`` strobes as the Interface document
+gives, when an event is written into the queue.
 
 Register port
 -------------

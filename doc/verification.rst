@@ -688,25 +688,11 @@ Open questions
 These points are not settled by the specification. Each item says what the
 model and the testbench do meanwhile.
 
-- An EVENTS_DROPPED event is queued once the queue has space again. The
-  model takes space to mean at least three free words, as for any other
-  event, so one report carries every event dropped while the queue was
-  short. The ``events`` run expects that single report behind the six
-  events kept. Queuing the report as soon as one word is free would give
-  several smaller reports with the same total, which the run rejects.
-
 - A late packet is freed when it is classified and, if it turns out bad, is
   counted as malformed, oversize or MAC error rather than as late. Whether
   it is also reported as PAYLOAD_DISCARDED is not stated. The model raises
   the report and marks it optional, so the testbench accepts it or its
   absence.
-- On a held flow the expected number fills the gap whatever its class. If
-  that packet carries a new SSRC, the sequence check sets ``highest`` to its
-  number, below the packets that the fill releases. The next packet is then
-  ahead and can start a hold for numbers that were already released, and
-  that hold ends by counting them in ``HOLD_LOST``. The model follows the
-  rules as written, and the ``reorder`` run holds this case. The statement
-  that a fill never moves ``highest`` does not hold here.
 - In the pipeline counterexample, a descriptor that reads one cycle after
   the commit's read must compute with the old configuration. The fault, a
   computation with the new one, gives the same word at the ports as the

@@ -106,9 +106,9 @@ module pta_event_queue
   assign fifo_pop   = evt_tvalid & evt_tready;
   assign report_due = report_pending_q | (dropped_q != '0);
 
-  // A report waits, like a source, until three words are free, so that it counts every drop of a stall.
-  // No word is staged while a report is due, because ready stays low from the first drop until the report is written.
-  assign write_report = report_due & count_at_most_q[5];
+  // A report waits until only two words are stored, so that one report carries many drops and the events behind it
+  // find room. No word is staged while a report is due, because ready stays low from the first drop until then.
+  assign write_report = report_due & count_at_most_q[2];
 
   // Words are written in this order: the report, then the buffer model, reorder buffer and picture checks.
   logic [CANDIDATES-1:0]       candidate_valid;
@@ -217,16 +217,16 @@ module pta_event_queue
     end
   end
 
-  // The queue takes a word from every source only while three words are free, counting staged words and a due
-  // report as taken. An event offered in the last cycle was either staged or made a report due, and no word is
-  // staged while a report is due, so the input stage's counts and the pending report give the words taken from flops.
-  assign ready = count_at_most_q[5] & (~(report_pending_q | offered_q) | count_at_most_q[4]) &
-                 (~staged_two_q | count_at_most_q[3]) & (~staged_three_q | count_at_most_q[2]);
+  // The queue takes a word from every source only while three words are free, counting staged words as taken, and
+  // never while a report is due and not yet written. An event offered in the last cycle was either staged or made a
+  // report due, so the input stage's counts and the due report give the words taken from flops.
+  assign ready = count_at_most_q[5] & (~offered_q | count_at_most_q[4]) & (~staged_two_q | count_at_most_q[3]) &
+                 (~staged_three_q | count_at_most_q[2]) & (~report_due | count_at_most_q[2]);
 
   // The head is kept in its own register so that the event port is driven straight from flops.
   // With two words or more stored the next head is already in the FIFO. Otherwise it can only be the first staged
-  // word written in this cycle. A report is always written behind five stored words, because it is due only after
-  // a drop, which needs six, and the FIFO empties by one word a cycle at most.
+  // word written in this cycle. A report is always written behind exactly two stored words, because it is due only
+  // after a drop, which leaves at least five, and the FIFO empties by one word a cycle at most.
   logic [63:0] first_word;
   logic [63:0] head_q;
 
