@@ -83,7 +83,8 @@ Memory words            Read from word 0 up and equal to one of the candidates t
 Alarms                  Strobes of each ``ptp_alarm`` bit equal the events of its class received
                         while the class was enabled, compared at quiet points and at the end
 Ports in reset          ``rx_tready``, ``evt_tvalid`` and ``ptp_alarm`` low while ``core_rst_n`` is
-                        low, and ``csr_ack`` low while ``reg_rst_n`` is low
+                        low, ``csr_ack`` low while ``reg_rst_n`` is low, and ``csr_ack`` never rising
+                        while ``core_rst_n`` is low
 Reset release           ``rx_tready`` high within five cycles after ``core_rst_n`` rises
 Event stream            ``evt_tdata`` held while ``evt_tvalid`` is high and ``evt_tready`` is low
 Watchdog                Every run ends within its time limit, and every access within 10 us
@@ -144,7 +145,7 @@ Runs
 Sign-off runs the testbench with ``signoff run signoff/pta_slice.toml --only
 design,bench``. Each run is one ``+test=`` argument. The times are for one
 run of each, one after the other, from a plain Verilator build of the
-testbench on the project machine with other jobs sharing it, 15.9 s in all.
+testbench on the project machine with other jobs sharing it, 17.2 s in all.
 Keep the whole set under 30 s, because the mutant check repeats it for every
 mutant. Only the ``counterexamples`` run idles long enough to reach the hold
 time-out.
@@ -152,24 +153,27 @@ time-out.
 ===================  ==========================================================================  ========================  =======
 Run                  Stimulus and checks                                                         Covers                    Time
 ===================  ==========================================================================  ========================  =======
-``power_virus``      256 flows of 8-bit 4:2:2 with picture checks and 2,400 three-beat packets   Power activity,           3.0 s
+``power_virus``      256 flows of 8-bit 4:2:2 with picture checks and 2,400 three-beat packets   Power activity,           2.6 s
                      of random payload back to back, one descriptor every three cycles. Events,  throughput
                      counters and 16 flows' state words are checked, and the figures below are
                      printed. With ``evt_tready`` high no event may be dropped, so no
                      EVENTS_DROPPED event may come and ``EVENTS_DROPPED`` must read 0.
-``registers``        Reset values, read-only and reserved addresses, every read and write                                  0.7 s
-                     register, memory words of every region, the shared snapshot and staging
+``registers``        Reset values, read-only and reserved addresses, every read and write        Picture state written     0.7 s
+                     register, memory words of every region, the shared snapshot and staging     between two packets
                      register, each ``FLOW_WRITE_MASK`` group, flow table commits against
                      lookups (both ways hit, way 1 only, two keys on one flow index), and
-                     picture state written by the host and used by the next packet.
-``sequence``         First packet, next, loss, late and duplicate packets, the restart distance  Jumps of 2^31 and 2^30,   0.6 s
+                     picture state written by the host and used by the next packet. Picture
+                     state written between two packets of one flow with no other packet
+                     between, once with no line open and 100 lines closed and once with a line
+                     open, which the flow's next packet must take in place of its own result.
+``sequence``         First packet, next, loss, late and duplicate packets, the restart distance  Jumps of 2^31 and 2^30,   0.5 s
                      at 1,024 and 1,025, jumps of 2^31 and 2^30, SSRC changes, once-per-frame    counter flushes, SSRC
                      reports, the event priority, and the flush of every counter, including a    and first packet taking
                      flush that waits for a higher report and a counter that saturates. SSRC     the number
                      changes 5,000 above, 40 below and 2^31 away from ``highest``, each
                      followed by the next number, and a first packet whose stored SSRC differs
                      from the sender's.
-``timing_model``     Narrow and wide senders against the floors and stored limits, peaks,        DR-3, drain reference     1.8 s
+``timing_model``     Narrow and wide senders against the floors and stored limits, peaks,        DR-3, drain reference     1.6 s
                      violations and their counter flushes, the nanosecond rollover, the 256 s    ahead, time stepped
                      wrap, a packet 10,000 ns before its drain reference, PTP time stepped back  back, every carry of the
                      by 100 ns, and a gap long enough to saturate the drain. Then 138 runs of    time difference
@@ -196,9 +200,9 @@ Run                  Stimulus and checks                                        
                      are not checked and of an unknown flow. Four-beat packets of every header
                      length whose segments end at the payload's end or one byte past it.
 ``reorder``          Loss ended by eight arrivals, delay by one and by several positions,        DR-4, the order of the    0.6 s
-                     duplicates, a hold ended by the pool, a second gap behind the first, two    rows of a held flow
-                     flows held and a third released at once, a hold ended by a restart, a
-                     malformed packet filling a gap, and holds at the highest descriptor rate.
+                     duplicates, a hold ended by the pool, a second gap behind the first, two    rows of a held flow, a
+                     flows held and a third released at once, a hold ended by a restart, a       fill with a new SSRC,
+                     malformed packet filling a gap, and holds at the highest descriptor rate.   arrivals of no flow
                      A duplicate of a waiting packet, a fill that leaves packets waiting and
                      clears the arrival count, packets 1,023 and 1,024 above the gap, a
                      MAC-error and a malformed packet that start a hold and wait in it, a new
@@ -206,8 +210,11 @@ Run                  Stimulus and checks                                        
                      and with format 6 sending late, ahead and malformed packets, and two holds
                      ended together by a take that leaves three slots free. Fills followed at
                      once by the new gap's number and by a number 1,023 above it, which arrive
-                     while the fill releases the packets behind the old gap.
-``stream``           Pauses of ``rx_tvalid`` of 1 to 20 cycles inside 48-beat packets, long      DR-9, DR-10, payloads     1.5 s
+                     while the fill releases the packets behind the old gap. The expected
+                     number with a new SSRC while two packets wait, after which the next number
+                     must be released at once and nothing counted lost, and a hold ended by
+                     eight arrivals of which five are descriptors that hit no flow.
+``stream``           Pauses of ``rx_tvalid`` of 1 to 20 cycles inside 48-beat packets, long      DR-9, DR-10, payloads     1.7 s
                      packets back to back so that reads and writes meet on one bank, and a       dropped, rate of the
                      64-word packet followed by short packets until no slot is free. Among the   checks
                      payloads dropped are a late, a malformed and an ahead packet, counted only
@@ -216,19 +223,36 @@ Run                  Stimulus and checks                                        
                      a frame, none of them dropped, and long packets freed when they are
                      classified, each followed at once by a long packet that can take the same
                      slot. Full-size packets at and above the frame-end rate (Frame ends
-                     below).
-``commit_race``      Commits of the reciprocal and limits at 54 offsets against eight            DR-2, host                1.6 s
+                     below). Seven full-size packets of one line back to back in 8-bit and in
+                     10-bit 4:2:2, timed from the first packet's last beat to FRAME_SUMMARY
+                     (Rate of the checks below), and 200 full-size packets of 8-bit 4:2:2 at
+                     the rate of a full 200GbE port, every second ending a frame, in an epoch
+                     of their own. None of the 200 may be dropped, and their picture events
+                     must come in order.
+``commit_race``      Commits of the reciprocal and limits at 54 offsets against eight            DR-2, host                2.4 s
                      back-to-back descriptors of the flow, and host read-modify-write of the     read-modify-write of a
                      counters alone and of the limits alone on a live flow.                      live flow
-``events``           Alarm classes and enables, the event queue full with ``evt_tready`` low                               0.6 s
-                     (six events kept and one EVENTS_DROPPED event behind them with the count
-                     of the rest), and random back-pressure.
-``resets``           Each reset alone in mid-traffic, both at their minimum length together and  DR-13, DR-17, resets      2.4 s
-                     overlapping, a reset at each nanosecond of a register access, a register    during write-backs
-                     port reset during a commit, the snapshot and staging register kept through
-                     a core reset, resets with a transfer on each port in the same cycle, and a
-                     core reset at every cycle of nine back-to-back descriptors.
-``counterexamples``  The cases found by the protocol models, replayed on fresh flows: a fill     Protocol model            1.8 s
+``events``           Alarm classes and enables, the event queue full with ``evt_tready`` low     Event queue under         0.6 s
+                     (six events kept and one EVENTS_DROPPED event behind them with the count    overload
+                     of the rest), and random back-pressure. An overload in an epoch of its
+                     own: 300 three-beat packets back to back of a flow whose pictures are not
+                     checked, each with a new SSRC and a new frame, so that each raises
+                     SSRC_MISMATCH, with ``evt_tready`` high one cycle in four. The events
+                     received and the EVENTS_DROPPED values must add up to the 300 raised, and
+                     at most 87 may be dropped: the 75 in excess of the 225 words taken while
+                     they are raised, the queue's eight words and four report words.
+``resets``           Each reset alone in mid-traffic, both at their minimum length together and  DR-13, DR-17, resets      3.2 s
+                     overlapping, a reset at each nanosecond of a register access, a register    during write-backs,
+                     port reset during a commit, the snapshot and staging register kept through  register access across
+                     a core reset, resets with a transfer on each port in the same cycle, and a  a core reset
+                     core reset at every cycle of nine back-to-back descriptors. A core reset
+                     of 20 to 30 ns starting 1 to 70 core cycles after ``csr_req`` rises, in
+                     writes of ``BLACK_LEVEL`` and of picture state words and reads of ``ID``
+                     and ``PACKETS``. A write acknowledged after the reset began must hold its
+                     value, and a read so acknowledged must return the value after the reset.
+                     A timing model commit under ``FLOW_WRITE_MASK`` 0x04 that a core reset
+                     meets at 16 offsets must write only the fills.
+``counterexamples``  The cases found by the protocol models, replayed on fresh flows: a fill     Protocol model            2.0 s
                      far below ``highest``, a duplicate of a waiting packet, a hold on a quiet   counterexamples, hold
                      port that must time out, and a late packet that is also malformed. The      time-out
                      quiet port idles 2^16 + 64 cycles, and ``HOLD_LOST`` is read 20,000 cycles
@@ -304,6 +328,27 @@ them, idled after a frame end in 3,000, and waited in about 1,000 for a
 read that had met a write on its bank. With the wait after a frame end one
 cycle longer, the reads stayed out of step with the writes and the total was
 the same.
+
+Rate of the checks
+~~~~~~~~~~~~~~~~~~
+
+With twelve lanes the checks must take twelve pixels a cycle wherever a word
+holds twelve or more, as words of 8-bit and 10-bit 4:2:2 do. The ``stream``
+run sends seven full-size packets of one line back to back, 5,152 pixels of
+8-bit 4:2:2 and then 4,116 of 10-bit 4:2:2, and counts the cycles from the
+first packet's last beat to its FRAME_SUMMARY. It fails when they exceed the
+pixels over the lanes, or the arrival of the last packet where that is
+longer, plus an allowance of 38 cycles (``RATE_ALLOWANCE_CYCLES`` in the
+generator). The allowance holds the 24 cycles of pipeline and frame end that
+the sixteen-lane build takes where the arrival sets the pace, and two cycles
+a packet. The bounds are 468 and 381 cycles at twelve lanes and 372 at
+sixteen.
+
+A full 200GbE port delivers a full-size packet every 67 core cycles, since
+the packet takes 1,558 bytes of line time with its FCS, preamble and gap
+(62.3 ns). At twelve pixels a cycle a packet of 8-bit 4:2:2 takes 61.3
+cycles, so with every second packet ending a frame about seven cycles a pair
+are spare and the reorder slots must not fill.
 
 Latency checks
 --------------

@@ -650,12 +650,15 @@ class Slice:
         entry = self.flow_table.lookup(parsed.dst_ip, parsed.dst_port)
         if entry is None:
             self.count("UNKNOWN_FLOW")
+            self.count_arrival(list(self.holds))
             return "unknown"
         flow = entry["flow"]
         checked = entry["check_enable"] and entry["format"] in FORMATS
         if no_slot and checked:
             self.emit(PAYLOAD_DISCARDED, flow, DISCARD_NO_SLOT, parsed.sequence)
-        classification = self.descriptor(entry, parsed, linear_time(packet.ptp))
+        hold = next((hold for hold in self.holds if hold.flow == flow), None)
+        fill = checked and hold is not None and parsed.sequence == hold.expected
+        classification = self.descriptor(entry, parsed, linear_time(packet.ptp), fill)
         if descriptor_only:
             return classification[0]
         self.reorder(entry, parsed, packet, classification, no_slot)
@@ -663,7 +666,8 @@ class Slice:
 
     # buffer model
 
-    def descriptor(self, entry, parsed, arrival):
+    def descriptor(self, entry, parsed, arrival, fill=False):
+        """Judge one descriptor. fill marks the expected number of a held flow, which never moves highest."""
         flow = entry["flow"]
         timing = TIMING.unpack(self.timing[flow])
         sequence = SEQUENCE.unpack(self.sequence[flow])
@@ -686,7 +690,8 @@ class Slice:
         elif parsed.ssrc != sequence["ssrc"]:
             sequence_class = CLASS_RESTART
             sequence["ssrc"] = parsed.ssrc
-            sequence["highest"] = number
+            if not fill:
+                sequence["highest"] = number
             sequence["ssrc_mismatch"] = min(sequence["ssrc_mismatch"] + 1, 0xF)
             candidates.append((SSRC_MISMATCH, 0, parsed.ssrc, REPORTED_SSRC))
         elif distance == 1:
@@ -811,12 +816,15 @@ class Slice:
             self.release(item)
 
         # arrivals counted against the other holds
+        self.count_arrival([hold for hold in earlier if hold in self.holds and hold is not progress])
+
+    def count_arrival(self, holds):
+        """One arrival for each of the holds; every descriptor counts, one that hits no flow included."""
         ended = []
-        for earlier_hold in earlier:
-            if earlier_hold in self.holds and earlier_hold is not progress:
-                earlier_hold.arrivals += 1
-                if earlier_hold.arrivals >= HOLD_ARRIVALS:
-                    ended.append(earlier_hold)
+        for hold in holds:
+            hold.arrivals += 1
+            if hold.arrivals >= HOLD_ARRIVALS:
+                ended.append(hold)
         self.end_holds(ended)
 
     def end_holds(self, holds):

@@ -236,12 +236,43 @@ def test_restart_ends_the_hold_but_the_expected_number_fills_it():
         send(chip, flow, number)
     send(chip, flow, 101, ssrc=flow.ssrc + 1)
     assert chip.holds == [] and unpacked(chip, flow) == [100, 101, 102]
-    assert model.SEQUENCE.unpack(chip.sequence[flow.index])["highest"] == 101
+    assert model.SEQUENCE.unpack(chip.sequence[flow.index])["highest"] == 102
     for number in (5_000, 5_002):
         send(chip, flow, number, ssrc=flow.ssrc + 1)
     send(chip, flow, 5_003, ssrc=flow.ssrc + 2)
     assert chip.holds == [] and unpacked(chip, flow)[-2:] == [5_002, 5_003]
     assert chip.counters["HOLD_LOST"] == 1
+
+
+def test_fill_with_a_new_ssrc_keeps_highest():
+    flow = checked_flow()
+    filler = checked_flow(2, check=0)
+    chip = chip_with(flow, filler)
+    for number in (100, 102, 103):
+        send(chip, flow, number)
+    assert send(chip, flow, 101, ssrc=flow.ssrc + 1) == model.CLASS_RESTART
+    sequence = model.SEQUENCE.unpack(chip.sequence[flow.index])
+    assert sequence["highest"] == 103 and sequence["ssrc"] == flow.ssrc + 1 and sequence["ssrc_mismatch"] == 1
+    assert send(chip, flow, 104, ssrc=flow.ssrc + 1) == model.CLASS_NEXT
+    assert chip.holds == [] and unpacked(chip, flow) == [100, 101, 102, 103, 104]
+    for number in range(8):
+        send(chip, filler, 1_000 + number)
+    assert chip.counters["HOLD_LOST"] == 0 and kinds(chip, model.HOLD_LOSS) == []
+    assert kinds(chip, model.SSRC_MISMATCH) == [flow.ssrc + 1]
+
+
+def test_descriptor_of_no_flow_is_an_arrival():
+    flow = checked_flow()
+    stranger = checked_flow(3)
+    chip = chip_with(flow)
+    for number in (100, 102):
+        send(chip, flow, number)
+    for number in range(7):
+        assert send(chip, stranger, 2_000 + number) == "unknown"
+    assert chip.holds and chip.holds[0].arrivals == 7
+    send(chip, stranger, 2_007)
+    assert chip.holds == [] and unpacked(chip, flow) == [100, 102]
+    assert chip.counters["HOLD_LOST"] == 1 and chip.counters["UNKNOWN_FLOW"] == 8
 
 
 def test_fill_that_leaves_packets_waiting_clears_the_count():

@@ -229,6 +229,23 @@ module pta_slice_tb;
   longint      dropped_reported = 0;
   bit          allow_no_slot = 0;
   int          no_slot_seen = 0;
+  int          no_slot_window_start = 0;
+
+  // event queue overload window
+  bit          overload_counting = 0;
+  int          overload_events = 0;
+  longint      overload_dropped = 0;
+  int          overload_reports = 0;
+
+  // unpacker rate, from the first packet's last beat to FRAME_SUMMARY
+  bit          rate_armed = 0;
+  bit          rate_started = 0;
+  bit          rate_stopped = 0;
+  longint      rate_first = 0;
+  longint      rate_last = 0;
+  int          rate_pixels = 0;
+  int          rate_arrival = 0;
+  int          rate_allowance = 0;
 
   // alarm expectations, from the class registers as last written
   logic [31:0] alarm_class_low;
@@ -347,6 +364,17 @@ module pta_slice_tb;
       strobes_expected[alarm_class_of(word[63:60])]++;
     if (source == 3)
       dropped_reported += longint'(word[31:0]);
+    if (overload_counting) begin
+      if (source == 0) overload_events++;
+      if (source == 3) begin
+        overload_dropped += longint'(word[31:0]);
+        overload_reports++;
+      end
+    end
+    if (rate_started && !rate_stopped && word[63:60] == 4'd11) begin
+      rate_stopped = 1'b1;
+      rate_last = cycle;
+    end
 
     // Payloads dropped for want of a slot are allowed where the core track says so.
     if (allow_no_slot && word[63:60] == 4'd12 && word[51:48] == 4'd0) begin
@@ -556,6 +584,7 @@ module pta_slice_tb;
         "N": begin
           void'($fscanf(core_file, " %d", value));
           allow_no_slot = value != 0;
+          if (allow_no_slot) no_slot_window_start = no_slot_seen;
           if (!allow_no_slot && no_slot_seen > 0)
             $display("run %s: %0d payloads dropped for want of a reorder slot", test_name, no_slot_seen);
         end
@@ -563,6 +592,57 @@ module pta_slice_tb;
           void'($fscanf(core_file, " %d", value));
           if (no_slot_seen < value)
             fail($sformatf("%0d payloads dropped for want of a reorder slot, at least %0d expected", no_slot_seen, value));
+        end
+        "H": begin
+          void'($fscanf(core_file, " %d", value));
+          $display("run %s: %0d payloads dropped for want of a reorder slot in this window, at most %0d allowed",
+                   test_name, no_slot_seen - no_slot_window_start, value);
+          if (no_slot_seen - no_slot_window_start > value)
+            fail($sformatf("%0d payloads dropped for want of a reorder slot, at most %0d allowed",
+                           no_slot_seen - no_slot_window_start, value));
+        end
+        "Q": begin
+          void'($fscanf(core_file, " %d", value));
+          if (value == 1) begin
+            overload_counting = 1'b1;
+            overload_events = 0;
+            overload_dropped = 0;
+            overload_reports = 0;
+          end else begin
+            void'($fscanf(core_file, " %d %d", value, second));
+            overload_counting = 1'b0;
+            $display("run %s: overload: %0d events raised, %0d received, %0d dropped in %0d EVENTS_DROPPED words, at most %0d may be dropped",
+                     test_name, value, overload_events, overload_dropped, overload_reports, second);
+            if (longint'(overload_events) + overload_dropped != longint'(value))
+              fail($sformatf("overload: %0d events received and %0d reported dropped, but %0d were raised",
+                             overload_events, overload_dropped, value));
+            if (overload_dropped > longint'(second))
+              fail($sformatf("overload: %0d events dropped, more than the %0d allowed", overload_dropped, second));
+          end
+        end
+        "U": begin
+          void'($fscanf(core_file, " %d %d %d", rate_pixels, rate_arrival, rate_allowance));
+          rate_armed = 1'b1;
+          rate_started = 1'b0;
+          rate_stopped = 1'b0;
+        end
+        "V": begin
+          int limit;
+          // the pixels over the lanes or the arrival, whichever is longer, and the allowance
+          limit = (rate_pixels + PIXEL_LANES - 1) / PIXEL_LANES;
+          if (limit < rate_arrival) limit = rate_arrival;
+          limit += rate_allowance;
+          rate_armed = 1'b0;
+          if (!rate_started || !rate_stopped) begin
+            fail("unpacker rate: no FRAME_SUMMARY came after the measured packets");
+          end else begin
+            $display("run %s: unpacker rate: %0d pixels in %0d cycles from the first packet's last beat to FRAME_SUMMARY, %0.2f a cycle, at most %0d cycles allowed with %0d lanes",
+                     test_name, rate_pixels, rate_last - rate_first,
+                     real'(rate_pixels) / real'(rate_last - rate_first), limit, PIXEL_LANES);
+            if (rate_last - rate_first > limit)
+              fail($sformatf("unpacker rate: %0d pixels took %0d cycles, more than the %0d allowed with %0d lanes",
+                             rate_pixels, rate_last - rate_first, limit, PIXEL_LANES));
+          end
         end
         "A": compare_strobes("alarm check");
         "M": begin
@@ -644,6 +724,7 @@ module pta_slice_tb;
       case (ready_mode)
         0:       evt_tready = 1'b0;
         2:       evt_tready = $urandom_range(0, 99) < ready_percent;
+        3:       evt_tready = cycle % ready_percent == 0;
         default: evt_tready = 1'b1;
       endcase
 
@@ -675,6 +756,10 @@ module pta_slice_tb;
       if (rx_tvalid && rx_tready && core_rst_n) begin
         beats_accepted++;
         if (beat_flags[2]) packets_started++;
+        if (rate_armed && !rate_started && beat_flags[0]) begin
+          rate_started = 1'b1;
+          rate_first = cycle;
+        end
         if (measuring) begin
           if (!measure_started) begin
             measure_started = 1'b1;
@@ -691,6 +776,18 @@ module pta_slice_tb;
   end
 
   // register port invariants
+  // A request that a core reset meets waits for the core, so csr_ack never rises while core_rst_n is low.
+  realtime ack_rise_time = 0;
+  int      acks_in_reset = 0;
+
+  always @(posedge csr_ack) begin
+    ack_rise_time = $realtime;
+    if (started && !core_rst_n) begin
+      acks_in_reset++;
+      fail("csr_ack rose while core_rst_n was low");
+    end
+  end
+
   initial begin
     forever begin
       @(negedge reg_clk);
@@ -704,6 +801,11 @@ module pta_slice_tb;
   longint      slot_value [4];
   bit          aborted = 0;
   logic [31:0] read_data;
+  int          armed_reset_cycles = 0;
+  int          armed_reset_ps = 0;
+  realtime     armed_reset_end = 0;
+  realtime     access_ack_time = 0;
+  realtime     write_ack_rise_time = 0;
 
   task automatic reg_sample();
     @(negedge reg_clk);
@@ -730,6 +832,13 @@ module pta_slice_tb;
     csr_write = write;
     csr_addr = address;
     csr_wdata = data;
+
+    // start an armed core reset a number of core cycles after the request rises
+    if (armed_reset_cycles > 0) begin
+      pulse_core_reset(int'(armed_reset_cycles * core_period * 1000.0), armed_reset_ps);
+      armed_reset_end = $realtime + armed_reset_cycles * core_period + armed_reset_ps / 1000.0;
+      armed_reset_cycles = 0;
+    end
     waited = 0;
     forever begin
       reg_sample();
@@ -754,8 +863,10 @@ module pta_slice_tb;
       do reg_sample(); while (!reg_rst_n);
       return;
     end
+    access_ack_time = ack_rise_time;
     if (write) begin
       write_ack_time = $realtime;
+      write_ack_rise_time = ack_rise_time;
       if (address == 14'h005) alarm_class_low = data;
       if (address == 14'h006) alarm_class_high = data;
       if (address == 14'h007) alarm_enable = data[15:0];
@@ -768,6 +879,7 @@ module pta_slice_tb;
       waited++;
     end while (csr_ack && reg_rst_n && waited < 2500);
     if (csr_ack && reg_rst_n) fail("csr_ack stayed high after csr_req fell");
+    while ($realtime < armed_reset_end) reg_sample();
   endtask
 
   task automatic reg_read_check(input logic [13:0] address, input logic [31:0] expected, input logic [31:0] mask);
@@ -946,6 +1058,25 @@ module pta_slice_tb;
             fail($sformatf("register %04h reads %08h, expected %08h for a write acknowledged %0s the last core reset",
                            address, read_data, after ? data : other, after ? "after" : "before or during"));
         end
+        "x": void'($fscanf(reg_file, " %d %d", armed_reset_cycles, armed_reset_ps));
+        "a": begin
+          bit after;
+          void'($fscanf(reg_file, " %h %h %h %h", address, data, other, mask));
+          reg_access(1'b0, address, '0);
+          after = write_ack_rise_time > core_assert_time;
+          if (!aborted && (read_data & mask) != ((after ? data : other) & mask))
+            fail($sformatf("register %04h reads %08h after a core reset, expected %08h for a write acknowledged %0s the reset began",
+                           address, read_data, after ? data : other, after ? "after" : "before"));
+        end
+        "b": begin
+          bit after;
+          void'($fscanf(reg_file, " %h %h %h %h", address, other, data, mask));
+          reg_access(1'b0, address, '0);
+          after = access_ack_time > core_assert_time;
+          if (!aborted && (read_data & mask) != ((after ? data : other) & mask))
+            fail($sformatf("register %04h reads %08h in a read that a core reset met, expected %08h for an acknowledge %0s the reset began",
+                           address, read_data, after ? data : other, after ? "after" : "before"));
+        end
         "p": begin
           void'($fscanf(reg_file, " %h", address));
           reg_read_check(address, {8'd0, 8'd8, 3'd0, 5'd8, 3'd0, 5'(PIXEL_LANES)}, 32'hFFFF_FFFF);
@@ -1050,6 +1181,7 @@ module pta_slice_tb;
     $display("run %s: %0d packets started, %0d beats accepted, %0d register accesses", test_name,
              packets_started, beats_accepted, register_accesses);
     $display("run %s: checking events, %0d received", test_name, events_received);
+    if (acks_in_reset > 0) $display("run %s: csr_ack rose %0d times while core_rst_n was low", test_name, acks_in_reset);
     finish_events();
     compare_strobes("end of run");
     if (test_name == "resets") port_reset_after_core_reset();
