@@ -127,9 +127,12 @@ writes.
 ``FLOW_WRITE_MASK`` selects field groups of the timing model and sequence
 words, as the state word tables below give. A commit writes the fields of
 the selected groups and leaves every other field at the value that the
-hardware holds at the moment of the commit. The reset value selects every
-group, which is what you need to set a flow up. Commits to the flow table
-and the picture state words always write the whole word.
+hardware holds at the moment of the commit. The mask that governs a commit
+is the one in force when you raise ``csr_req`` for it. A core reset returns
+the register to its reset value, but a commit that the reset meets is
+performed afterwards with the mask from before the reset. The reset value
+selects every group, which is what you need to set a flow up. Commits to
+the flow table and the picture state words always write the whole word.
 
 Flow table entry
 ~~~~~~~~~~~~~~~~
@@ -325,8 +328,15 @@ Hold ending with bad packets waiting            HOLD_LOSS is queued after the PA
                                                 hold's events.
 Two counters of one descriptor flushing         Only one event leaves per descriptor, so the other counter keeps its value and
                                                 flushes at a later packet of the flow.
-Core reset during a register access             The request waits unacknowledged until the core leaves reset, and is then
-                                                performed. If the core had already performed it, it is performed a second
-                                                time, which gives the same result.
+Core reset during a register access             ``csr_ack`` is low while the core is in reset. The request waits
+                                                unacknowledged until the core leaves reset, and is then performed. If the core
+                                                had already performed it, it is performed a second time. A write or commit gives
+                                                the same result, because the staging register, the snapshot and the commit's
+                                                ``FLOW_WRITE_MASK`` are kept from before the reset. A read returns the value
+                                                after the reset. The reset meets a request if it asserts after the last rising
+                                                edge of ``reg_clk`` at which ``csr_req`` was low, and before one at which
+                                                ``csr_ack`` was high. A reset that asserts at such an edge may count either
+                                                way. A request that the reset does not meet is taken once the core is out of
+                                                reset.
 Register port reset during an access            ``csr_ack`` falls at once. A write may or may not be performed, and is never torn.
 ==============================================  ===========================================================

@@ -47,12 +47,22 @@ therefore leaves every SRAM word either at its old value or correctly
 updated, and never half written. In ``scan_mode`` the synchronizer is
 bypassed and the reset pin drives both outputs.
 
-The register reset is also synchronized into the core, where it clears the
-core side of the register-port handshake. The core reset needs no path into
-the register domain, because the handshake is four-phase in both
-directions: a request simply waits through a core reset and is performed
-after it. Either reset alone therefore leaves the crossing in a state from
-which the next request completes.
+Each reset is also synchronized into the other domain. The register reset
+clears the core side of the register-port handshake. The core reset passes
+through a reset synchronizer on ``reg_clk``, chained from the core's own,
+whose output gates ``csr_ack`` as well. It asserts at once and releases two
+``reg_clk`` edges after the core's synchronizer. While its registered copy
+is low, the front end takes no new request and completes none, so a
+response that the core raised before the reset is never acknowledged. The
+request that the reset met stays raised, and the core performs it once it
+leaves reset. If the reset hid an acknowledge before it had been high at a
+rising edge of ``reg_clk``, and ``csr_req`` is still high, the front end
+withdraws the acknowledge and raises the request again. A commit takes
+``FLOW_WRITE_MASK`` from a copy that follows the register only while the
+core is idle and sees no request, so a commit performed again after a core
+reset uses the mask that was in force before it. Either reset alone
+therefore leaves the crossing in a state from which the next request
+completes.
 
 =========================  ==========================================================================
 Reset                      What it does
@@ -60,8 +70,11 @@ Reset                      What it does
 ``core_rst_n`` alone       Clears every core register: the ingress, the parser and every pipeline, the
                            reorder pool, the event queue, the global counters and the global
                            configuration registers (to their reset values). SRAM contents are kept.
-                           ``rx_tready`` and ``evt_tvalid`` are low and ``ptp_alarm`` is zero while it
-                           lasts. A register request waits unacknowledged and is performed afterwards.
+                           ``rx_tready``, ``evt_tvalid`` and ``csr_ack`` are low and ``ptp_alarm`` is
+                           zero while it lasts. A register request that it meets waits unacknowledged
+                           and is performed afterwards, again if the core had performed it already.
+                           The staging register, the snapshot and the mask of a waiting commit are
+                           kept.
                            After it, the ingress discards beats up to and including the first
                            ``rx_tlast``, because the first beat accepted can lie inside a packet.
 ``reg_rst_n`` alone        Clears the register front end. ``csr_ack`` is low while it lasts. A write in
@@ -72,12 +85,15 @@ Both                       Both of the above.
 
 Each reset must be held low for at least 20 ns. That covers the two-stage
 synchronizer and its registered copy in the reset's own domain (three
-cycles), and the two-stage synchronizer into the other domain plus one
-cycle there (three ``reg_clk`` cycles, 12 ns, for ``core_rst_n``), with
-margin. Every pipeline is cleared in the one cycle in which the registered
-reset is low, so no pipeline depth adds to this. The first cycle in which
+cycles), the two-stage synchronizer into the other domain plus one cycle
+there, and for ``core_rst_n`` the request that the front end raises again,
+which reaches the core's request synchronizer within two ``reg_clk`` and
+three ``core_clk`` cycles (11 ns), with margin.
+Every pipeline is cleared in the one cycle in which the registered reset is
+low, so no pipeline depth adds to this. The first cycle in which
 ``rx_tready`` is high after ``core_rst_n`` rises is at most five
-``core_clk`` cycles later, and the first register request is accepted at
+``core_clk`` cycles later, and the front end can take a new request at most
+five ``reg_clk`` cycles after it. The first register request is accepted at
 most four ``reg_clk`` cycles after ``reg_rst_n`` rises.
 
 Clock gating

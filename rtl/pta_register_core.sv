@@ -232,9 +232,21 @@ module pta_register_core
     endcase
   end
 
+  // keep the mask of the waiting request
+  // A commit takes the mask in force when the host made it. The copy follows the register only while the core is
+  // idle with no request in sight, so a core reset that meets a request returns the register to 0xFF but keeps the
+  // copy for the request's second performance.
+  logic [7:0] commit_mask_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state_q == STATE_IDLE && !request_level) begin
+      commit_mask_q <= flow_write_mask_q;
+    end
+  end
+
   // register the decoded request
   // The SRAM owners use the request in the cycle they see it, so every field leaves a flop. The fields not kept
-  // here (write_q, data_q, staging_q and flow_write_mask_q) stay unchanged while a request is in flight.
+  // here (write_q, data_q, staging_q and commit_mask_q) stay unchanged while a request is in flight.
   memory_target_t request_target_q;
   logic [7:0]     request_row_q;
   logic [31:0]    request_middle_q;
@@ -252,7 +264,7 @@ module pta_register_core
   assign memory_request.row    = request_row_q;
   assign memory_request.write  = write_q;
   assign memory_request.data   = {data_q, staging_q[2], request_middle_q, staging_q[0]};
-  assign memory_request.mask   = flow_write_mask_q;
+  assign memory_request.mask   = commit_mask_q;
 
   // sequence the access
   logic respond;

@@ -4,6 +4,8 @@ module pta_register_front (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        async_rst_n,
+  input  logic        core_async_rst_n,
+  input  logic        core_sync_rst_n,
 
   input  logic        csr_req,
   input  logic        csr_write,
@@ -21,29 +23,46 @@ module pta_register_front (
 );
 
   logic ack_q;
+  logic ack_last_q;
+  logic ack_seen_q;
   logic start;
   logic complete;
+  logic resend;
 
-  // A new request waits until the core has dropped the previous response.
-  assign start    = csr_req & ~request_level & ~ack_q & ~response_level;
-  assign complete = request_level & response_level;
+  // A new request waits until the core has dropped the previous response and is out of reset.
+  assign start = csr_req & ~request_level & ~ack_q & ~response_level & core_sync_rst_n;
+
+  // A response completes the access only once the core is out of reset. By then the synchronizer holds no level
+  // from before the reset, so the response is one to a request performed after it.
+  assign complete = request_level & response_level & core_sync_rst_n;
+
+  // An acknowledge that the core reset hid before the host sampled it is withdrawn, and the held request is sent
+  // again, because the reset may have undone the access.
+  assign resend = csr_req & ack_q & ~ack_seen_q & ~core_sync_rst_n;
 
   // sequence the handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_level <= 1'b0;
       ack_q         <= 1'b0;
+      ack_last_q    <= 1'b0;
+      ack_seen_q    <= 1'b0;
     end else begin
-      if (start) begin
+      if (start || resend) begin
         request_level <= 1'b1;
       end else if (complete) begin
         request_level <= 1'b0;
       end
       if (complete) begin
         ack_q <= 1'b1;
-      end else if (!csr_req) begin
+      end else if (!csr_req || resend) begin
         ack_q <= 1'b0;
       end
+
+      // The host samples csr_ack at the edge at which core_sync_rst_n samples the core reset, so an acknowledge
+      // held over one edge with the core out of reset has been seen.
+      ack_last_q <= ack_q;
+      ack_seen_q <= ack_q & (ack_seen_q | (ack_last_q & core_sync_rst_n));
     end
   end
 
@@ -63,7 +82,7 @@ module pta_register_front (
     end
   end
 
-  // Gate the acknowledge with the asynchronously asserted reset, so that it falls at once.
-  assign csr_ack = ack_q & async_rst_n;
+  // Gate the acknowledge with both asynchronously asserted resets, so that it falls at once.
+  assign csr_ack = ack_q & async_rst_n & core_async_rst_n;
 
 endmodule

@@ -10,6 +10,8 @@ module pta_register_port
   input  logic            reg_clk,
   input  logic            reg_async_rst_n,
   input  logic            reg_sync_rst_n,
+  input  logic            core_reg_async_rst_n,
+  input  logic            core_reg_sync_rst_n,
   input  logic            scan_en,
 
   input  logic            csr_req,
@@ -55,21 +57,23 @@ module pta_register_port
 
   // register clock side
   pta_register_front u_front (
-    .clk            (reg_clk),
-    .rst_n          (reg_sync_rst_n),
-    .async_rst_n    (reg_async_rst_n),
-    .csr_req        (csr_req),
-    .csr_write      (csr_write),
-    .csr_addr       (csr_addr),
-    .csr_wdata      (csr_wdata),
-    .csr_ack        (csr_ack),
-    .csr_rdata      (csr_rdata),
-    .request_level  (request_level),
-    .request_write  (request_write),
-    .request_address(request_address),
-    .request_data   (request_data),
-    .response_level (front_response_level),
-    .response_data  (response_data)
+    .clk             (reg_clk),
+    .rst_n           (reg_sync_rst_n),
+    .async_rst_n     (reg_async_rst_n),
+    .core_async_rst_n(core_reg_async_rst_n),
+    .core_sync_rst_n (core_reg_sync_rst_n),
+    .csr_req         (csr_req),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata),
+    .request_level   (request_level),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .response_level  (front_response_level),
+    .response_data   (response_data)
   );
 
   // synchronize the request into the core

@@ -59,6 +59,19 @@ module pta_slice
     .sync_rst_n (reg_sync_rst_n)
   );
 
+  // The core reset is synchronized into reg_clk as well, so that the register front end gates csr_ack and repeats
+  // a request that the reset met. It is chained from the core synchronizer, so that it releases after the core.
+  logic core_reg_async_rst_n;
+  logic core_reg_sync_rst_n;
+
+  pta_reset_sync u_front_core_reset_sync (
+    .clk        (reg_clk),
+    .rst_in_n   (core_async_rst_n),
+    .scan_mode  (scan_mode),
+    .async_rst_n(core_reg_async_rst_n),
+    .sync_rst_n (core_reg_sync_rst_n)
+  );
+
   // Each reset-gated output group has a reset synchronizer of its own beside its pins, because the gating path
   // is timed against the port budget and the core synchronizer sits with the clock pins on the south edge.
   // They are chained from the core synchronizer rather than fed from the pin, because synthesis merges
@@ -186,6 +199,8 @@ module pta_slice
     .reg_clk                 (reg_clk),
     .reg_async_rst_n         (reg_async_rst_n),
     .reg_sync_rst_n          (reg_sync_rst_n),
+    .core_reg_async_rst_n    (core_reg_async_rst_n),
+    .core_reg_sync_rst_n     (core_reg_sync_rst_n),
     .scan_en                 (scan_en),
     .csr_req                 (csr_req),
     .csr_write               (csr_write),

@@ -47,6 +47,13 @@ from = ["u_reg_reset_sync.stage2_q"]
 modes = ["func"]
 reason = "the register port reset is synchronized again into core_clk for the front end's request and response logic"
 
+# The front end takes the core reset from the core_clk reset synchronizer through a reg_clk reset synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "the core reset is synchronized again into reg_clk, where it gates csr_ack and holds the front end's handshake until the core is out of reset"
+
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
