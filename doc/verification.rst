@@ -239,8 +239,10 @@ Run                  Stimulus and checks                                        
                      checked, each with a new SSRC and a new frame, so that each raises
                      SSRC_MISMATCH, with ``evt_tready`` high one cycle in four. The events
                      received and the EVENTS_DROPPED values must add up to the 300 raised, and
-                     at most 87 may be dropped: the 75 in excess of the 225 words taken while
-                     they are raised, the queue's eight words and four report words.
+                     at most 83 and one for each report may be dropped: the 75 in excess of
+                     the 225 words taken while they are raised, the queue's eight words, and
+                     the host word that each report takes. At most one report comes in three
+                     events.
 ``resets``           Each reset alone in mid-traffic, both at their minimum length together and  DR-13, DR-17, resets      3.2 s
                      overlapping, a reset at each nanosecond of a register access, a register    during write-backs,
                      port reset during a commit, the snapshot and staging register kept through  register access across
@@ -733,11 +735,6 @@ Open questions
 These points are not settled by the specification. Each item says what the
 model and the testbench do meanwhile.
 
-- A late packet is freed when it is classified and, if it turns out bad, is
-  counted as malformed, oversize or MAC error rather than as late. Whether
-  it is also reported as PAYLOAD_DISCARDED is not stated. The model raises
-  the report and marks it optional, so the testbench accepts it or its
-  absence.
 - In the pipeline counterexample, a descriptor that reads one cycle after
   the commit's read must compute with the old configuration. The fault, a
   computation with the new one, gives the same word at the ports as the

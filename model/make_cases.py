@@ -947,8 +947,9 @@ def run_sequence(scenario):
     fill()
     scenario.check_flow_state(second.index, regions=(model.REGION_SEQUENCE,))
 
-    # The packet after each change is next only if the change took the packet's number as highest.
-    scenario.label("an SSRC change takes the number of its packet")
+    # An SSRC change takes the packet's number as highest, except in the late window, where highest stays and the
+    # next packet is late.
+    scenario.label("an SSRC change takes the number of its packet outside the late window")
     second.ssrc ^= 0x0F00
     packet(second, second.sequence + 5_000)
     packet(second)
@@ -2269,11 +2270,11 @@ def run_events(scenario):
 # Under a sustained overload only the excess over what the host takes may be dropped. The host takes one word in
 # OVERLOAD_READY_CYCLES while the descriptors raise one event every three cycles, so the excess is the events raised
 # less the words taken while they are raised. On top of it the queue may lose its depth (the words that it holds
-# when the overload starts to drop) and a few words that EVENTS_DROPPED reports take from the host.
+# when the overload starts to drop), and the testbench adds one event for each EVENTS_DROPPED report, whose word the
+# host takes in place of an event.
 OVERLOAD_PACKETS = 300
 OVERLOAD_READY_CYCLES = 4
-OVERLOAD_REPORT_WORDS = 4
-OVERLOAD_DROP_ALLOWANCE = model.EVENT_DEPTH + OVERLOAD_REPORT_WORDS
+OVERLOAD_DROP_ALLOWANCE = model.EVENT_DEPTH
 
 
 def event_overload(scenario, flow):

@@ -656,9 +656,7 @@ class Slice:
         checked = entry["check_enable"] and entry["format"] in FORMATS
         if no_slot and checked:
             self.emit(PAYLOAD_DISCARDED, flow, DISCARD_NO_SLOT, parsed.sequence)
-        hold = next((hold for hold in self.holds if hold.flow == flow), None)
-        fill = checked and hold is not None and parsed.sequence == hold.expected
-        classification = self.descriptor(entry, parsed, linear_time(packet.ptp), fill)
+        classification = self.descriptor(entry, parsed, linear_time(packet.ptp))
         if descriptor_only:
             return classification[0]
         self.reorder(entry, parsed, packet, classification, no_slot)
@@ -666,8 +664,8 @@ class Slice:
 
     # buffer model
 
-    def descriptor(self, entry, parsed, arrival, fill=False):
-        """Judge one descriptor. fill marks the expected number of a held flow, which never moves highest."""
+    def descriptor(self, entry, parsed, arrival):
+        """Judge one descriptor."""
         flow = entry["flow"]
         timing = TIMING.unpack(self.timing[flow])
         sequence = SEQUENCE.unpack(self.sequence[flow])
@@ -690,7 +688,7 @@ class Slice:
         elif parsed.ssrc != sequence["ssrc"]:
             sequence_class = CLASS_RESTART
             sequence["ssrc"] = parsed.ssrc
-            if not fill:
+            if not -(RESTART_DISTANCE - 1) <= distance <= 0:
                 sequence["highest"] = number
             sequence["ssrc_mismatch"] = min(sequence["ssrc_mismatch"] + 1, 0xF)
             candidates.append((SSRC_MISMATCH, 0, parsed.ssrc, REPORTED_SSRC))
@@ -854,10 +852,6 @@ class Slice:
             return
         if parsed.status == "good":
             self.count("LATE_DISCARDED")
-            return
-
-        # Whether a late packet that turns out bad is also reported is left open, so its report is optional.
-        self.discard_bad(item, optional=True)
 
     def discard_bad(self, item, optional=False):
         entry, parsed, _, _ = item

@@ -183,7 +183,7 @@ def test_dropped_payload_is_counted_once():
     assert [value & model.mask(32) for value in kinds(chip, model.PAYLOAD_DISCARDED)] == [501, 500]
 
 
-def test_late_bad_packet_is_counted_as_bad():
+def test_late_bad_packet_is_counted_as_bad_and_not_reported():
     flow = checked_flow()
     chip = chip_with(flow)
     send(chip, flow, 500)
@@ -192,7 +192,7 @@ def test_late_bad_packet_is_counted_as_bad():
     send(chip, flow, 500)
     counters = chip.counters
     assert counters["MALFORMED"] == 1 and counters["MAC_ERRORS"] == 1 and counters["LATE_DISCARDED"] == 1
-    assert len(chip.optional_events) == 2
+    assert kinds(chip, model.PAYLOAD_DISCARDED) == []
 
 
 def test_unchecked_flows_are_never_held_counted_late_or_reported():

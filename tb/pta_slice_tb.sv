@@ -611,13 +611,21 @@ module pta_slice_tb;
           end else begin
             void'($fscanf(core_file, " %d %d", value, second));
             overload_counting = 1'b0;
-            $display("run %s: overload: %0d events raised, %0d received, %0d dropped in %0d EVENTS_DROPPED words, at most %0d may be dropped",
+            $display("run %s: overload: %0d events raised, %0d received, %0d dropped in %0d EVENTS_DROPPED words, at most %0d plus one a report may be dropped",
                      test_name, value, overload_events, overload_dropped, overload_reports, second);
             if (longint'(overload_events) + overload_dropped != longint'(value))
               fail($sformatf("overload: %0d events received and %0d reported dropped, but %0d were raised",
                              overload_events, overload_dropped, value));
-            if (overload_dropped > longint'(second))
-              fail($sformatf("overload: %0d events dropped, more than the %0d allowed", overload_dropped, second));
+
+            // Each report takes a word from the host, so it costs one event beyond the excess.
+            if (overload_dropped > longint'(second) + overload_reports)
+              fail($sformatf("overload: %0d events dropped, more than the %0d allowed with %0d reports",
+                             overload_dropped, second + overload_reports, overload_reports));
+
+            // At least three events come between two reports.
+            if (overload_reports > overload_events / 3 + 1)
+              fail($sformatf("overload: %0d reports among %0d events, more than one in three",
+                             overload_reports, overload_events));
           end
         end
         "U": begin
