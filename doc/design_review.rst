@@ -132,7 +132,9 @@ First review
      - A port could accept a transfer at the first edge of a reset.
      - Minor
      - ``rx_tready``, ``evt_tvalid``, ``ptp_alarm`` and ``csr_ack`` are gated
-       by the asynchronously asserted reset of their domain.
+       by the asynchronously asserted reset of their domain, and ``csr_ack``
+       by the core reset too, which a reset synchronizer brings into the
+       register domain.
      - Run ``resets``
 
 Second review
