@@ -50,9 +50,14 @@ module pta_unpacker
   output logic               step_field
 );
 
-  // A word split between two steps only happens when a word can hold more
-  // pixels than there are lanes (16 pixels of 8-bit 4:2:2).
+  // A step ends before the last group of its word only where a word can
+  // hold more pixels than there are lanes (16 pixels of 8-bit 4:2:2). The
+  // bytes left over wait in the carry register for the next step. They lie
+  // in the last word popped, at most 31 bytes, because a step that pops a
+  // word also takes every byte carried before it. Otherwise only a part
+  // group is carried, at most 14 bytes.
   localparam bit SPLIT_WORDS = PIXEL_LANES < 16;
+  localparam int CARRY_BYTES = SPLIT_WORDS ? 31 : 14;
 
   typedef struct packed {
     logic [2:0]       slot;
@@ -97,6 +102,21 @@ module pta_unpacker
   // Bytes from which a word holds more groups than there are lanes
   function automatic logic [6:0] split_bytes(logic [2:0] format);
     return 7'(lane_groups(format) + 4'd1) * 7'(group_size(format));
+  endfunction
+
+  // Pixels and bytes of the groups that fill the lanes
+  function automatic logic [4:0] lane_pixels(logic [2:0] format);
+    return 5'(lane_groups(format)) * 5'(group_pixels(format));
+  endfunction
+
+  function automatic logic [6:0] lane_bytes(logic [2:0] format);
+    return 7'(lane_groups(format)) * 7'(group_size(format));
+  endfunction
+
+  // Tell whether a word with a part group before it can hold more groups
+  // than the lanes take
+  function automatic logic lane_bound(logic [2:0] format);
+    return SPLIT_WORDS && split_bytes(format) < 7'd32 + 7'(group_size(format));
   endfunction
 
   // Take a packet from the reorder buffer
@@ -202,7 +222,10 @@ module pta_unpacker
   // Word buffer of four entries, one credit each. An entry is given back
   // when the step decision leaves it, a cycle before its word is taken for
   // the step, which is safe because a word granted next is written three
-  // cycles on.
+  // cycles on. In a format whose words can hold more groups than the lanes
+  // take, a step may also take the word that is being written, so that a
+  // read that meets a write on its bank costs no step. Other formats wait
+  // for the write, which keeps the frame-end timing of the specification.
   logic [3:0][255:0] buffer_word_q;
   logic [1:0]        write_pointer_q;
   logic [1:0]        head_pointer_q;
@@ -302,16 +325,21 @@ module pta_unpacker
 
   // Track the step position in the head packet. The segments after the
   // current one are kept as lengths and added to its end when they start.
+  // The tail is the segment's bytes at the top of the word before that are
+  // not yet issued.
   logic [1:0]       segment_q;
   logic             segment_started_q;
   logic [11:0]      finish_q;
   logic [1:0][11:0] later_length_q;
   logic [11:0]      finish;
   logic [6:0]       split_q;
+  logic [6:0]       lane_bytes_q;
+  logic             lane_bound_q;
   logic [4:0]       low_q;
-  logic [3:0]  remainder_q;
-  logic        second_half_q;
-  logic [4:0]  phase_q;
+  logic [4:0]       tail_q;
+  logic [3:0]       part_q;
+  logic             word_checked_q;
+  logic [4:0]       phase_q;
 
   // Remember the last two packets stepped
   logic        previous_valid_q;
@@ -325,25 +353,56 @@ module pta_unpacker
   logic [7:0]  older_flow_q;
   logic [2:0]  since_older_q;
 
-  function automatic logic [3:0] whole_groups(logic [5:0] total, logic [2:0] format);
+  // Part group and pixels of the whole groups in a byte count, as tables,
+  // so that synthesis keeps no divider and shares none behind a select
+  function automatic logic [63:0][3:0] part_table(int size);
+    logic [63:0][3:0] table_value;
+    for (int bytes = 0; bytes < 64; bytes++) begin
+      table_value[bytes] = 4'(bytes % size);
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [63:0][4:0] pixel_table(int size, int pixels);
+    logic [63:0][4:0] table_value;
+    for (int bytes = 0; bytes < 64; bytes++) begin
+      table_value[bytes] = 5'((bytes / size) * pixels);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [63:0][3:0] PART_3  = part_table(3);
+  localparam logic [63:0][3:0] PART_4  = part_table(4);
+  localparam logic [63:0][3:0] PART_5  = part_table(5);
+  localparam logic [63:0][3:0] PART_6  = part_table(6);
+  localparam logic [63:0][3:0] PART_9  = part_table(9);
+  localparam logic [63:0][3:0] PART_15 = part_table(15);
+  localparam logic [63:0][4:0] PIXELS_0 = pixel_table(4, 2);
+  localparam logic [63:0][4:0] PIXELS_1 = pixel_table(5, 2);
+  localparam logic [63:0][4:0] PIXELS_2 = pixel_table(6, 2);
+  localparam logic [63:0][4:0] PIXELS_3 = pixel_table(3, 1);
+  localparam logic [63:0][4:0] PIXELS_4 = pixel_table(15, 4);
+  localparam logic [63:0][4:0] PIXELS_5 = pixel_table(9, 2);
+
+  function automatic logic [3:0] part_bytes(logic [5:0] bytes, logic [2:0] format);
     case (format)
-      3'd0:    return 4'(total / 6'd4);
-      3'd1:    return 4'(total / 6'd5);
-      3'd2:    return 4'(total / 6'd6);
-      3'd3:    return 4'(total / 6'd3);
-      3'd4:    return 4'(total / 6'd15);
-      default: return 4'(total / 6'd9);
+      3'd0:    return PART_4[bytes];
+      3'd1:    return PART_5[bytes];
+      3'd2:    return PART_6[bytes];
+      3'd3:    return PART_3[bytes];
+      3'd4:    return PART_15[bytes];
+      default: return PART_9[bytes];
     endcase
   endfunction
 
-  function automatic logic [3:0] part_bytes(logic [5:0] total, logic [2:0] format);
+  function automatic logic [4:0] whole_pixels(logic [5:0] bytes, logic [2:0] format);
     case (format)
-      3'd0:    return 4'(total % 6'd4);
-      3'd1:    return 4'(total % 6'd5);
-      3'd2:    return 4'(total % 6'd6);
-      3'd3:    return 4'(total % 6'd3);
-      3'd4:    return 4'(total % 6'd15);
-      default: return 4'(total % 6'd9);
+      3'd0:    return PIXELS_0[bytes];
+      3'd1:    return PIXELS_1[bytes];
+      3'd2:    return PIXELS_2[bytes];
+      3'd3:    return PIXELS_3[bytes];
+      3'd4:    return PIXELS_4[bytes];
+      default: return PIXELS_5[bytes];
     endcase
   endfunction
 
@@ -357,10 +416,11 @@ module pta_unpacker
   logic        word_end_split;
   logic        segment_end_split;
   logic        advance;
-  logic [3:0]  word_end_groups;
-  logic [3:0]  segment_end_groups;
-  logic [3:0]  word_end_part;
   logic        split;
+  logic        tail_only;
+  logic        split_pop;
+  logic [4:0]  split_low;
+  logic [4:0]  split_tail;
   logic        chunk_complete;
   logic        segment_start;
   logic        segment_end;
@@ -389,36 +449,44 @@ module pta_unpacker
     older_busy       = older_valid_q && older_flow_q == packet_0_q.flow
                     && !(previous_valid_q && previous_flow_q == packet_0_q.flow) && since_older_q != 3'd5;
 
-    // Groups ending in this word, to the word end or to the segment end. A
-    // part group is only carried into a word that starts at its first byte.
-    word_end_total     = (remainder_q != 4'd0) ? {2'b10, remainder_q} : room;
-    segment_end_total  = (remainder_q != 4'd0) ? 6'(remainder_q) + 6'(finish[4:0]) : 6'(finish[4:0]) - 6'(low_q);
-    word_end_groups    = whole_groups(word_end_total, packet_0_q.format);
-    segment_end_groups = whole_groups(segment_end_total, packet_0_q.format);
-    word_end_part      = part_bytes(word_end_total, packet_0_q.format);
+    // Bytes to the word end or to the segment end, with the tail. A tail is
+    // only carried into a word that starts at its first byte.
+    word_end_total     = (tail_q != 5'd0) ? {1'b1, tail_q} : room;
+    segment_end_total  = (tail_q != 5'd0) ? 6'(tail_q) + 6'(finish[4:0]) : 6'(finish[4:0]) - 6'(low_q);
 
-    // Split a word whose groups do not fit the lanes. The byte counts are
-    // compared with the packet's threshold rather than divided.
-    word_end_split    = (remainder_q != 4'd0) ? 7'(remainder_q) + 7'd32 >= split_q : 7'd32 - 7'(low_q) >= split_q;
-    segment_end_split = (remainder_q != 4'd0) ? 7'(remainder_q) + 7'(finish[4:0]) >= split_q
-                                              : 7'(finish[4:0]) >= split_q + 7'(low_q);
-    split = SPLIT_WORDS && !second_half_q && (reaches_word_end ? word_end_split : segment_end_split);
+    // Fill the lanes where those groups do not fit them. The byte counts
+    // are compared with the packet's threshold rather than divided.
+    word_end_split    = (tail_q != 5'd0) ? 7'(tail_q) + 7'd32 >= split_q : 7'd32 - 7'(low_q) >= split_q;
+    segment_end_split = (tail_q != 5'd0) ? 7'(tail_q) + 7'(finish[4:0]) >= split_q
+                                         : 7'(finish[4:0]) >= split_q + 7'(low_q);
+    split = SPLIT_WORDS && (reaches_word_end ? word_end_split : segment_end_split);
+
+    // A full step takes its groups from the tail alone while the tail holds
+    // enough of them. Otherwise it pops the word and leaves the rest as the
+    // next tail, unless the segment ends in this word.
+    tail_only  = 7'(tail_q) >= lane_bytes_q;
+    split_pop  = !tail_only && !ends_segment;
+    split_low  = 5'(low_q) + 5'(lane_bytes_q) - 5'(tail_q);
+    split_tail = 5'(tail_q) - 5'(low_q) - 5'(lane_bytes_q);
 
     chunk_complete = !split;
-    segment_start  = !segment_started_q && !second_half_q;
+    segment_start  = !segment_started_q;
     segment_end    = chunk_complete && ends_segment;
     packet_last    = segment_end && last_segment;
     end_low        = reaches_word_end ? 5'd0 : finish[4:0];
     first_step     = !first_issued_q;
     first_allowed  = since_first_q >= 3'd3 && since_marker_q == 3'd4 && !older_busy;
-    issue          = packet_valid_q[0] && (!first_step || first_allowed) && (empty_segment || buffer_count_q != 3'd0);
-    head_pop       = issue && chunk_complete
-                  && ((!empty_segment && reaches_word_end) || (packet_last && end_low != 5'd0));
+    issue          = packet_valid_q[0] && (!first_step || first_allowed)
+                  && (empty_segment || buffer_count_q != 3'd0 || (lane_bound_q && read_data_valid));
+    head_pop       = issue && (split ? split_pop
+                                     : ((!empty_segment && reaches_word_end) || (packet_last && end_low != 5'd0)));
 
     // A packet of the same flow right behind the last one continues its
     // line from the running register, which still carries the zero bytes
-    // that fill its last block, so the data is advanced to match.
-    chain         = previous_valid_q && previous_flow_q == packet_0_q.flow;
+    // that fill its last block, so the data is advanced to match. It chains
+    // only while the last one's result can still miss the load register, so
+    // that a later packet takes the SRAM word and any host write in it.
+    chain         = previous_valid_q && previous_flow_q == packet_0_q.flow && since_previous_q != 3'd5;
     continue_line = chain && !previous_marker_q
                  && previous_line_q == packet_0_q.line[0] && previous_field_q == packet_0_q.field[0];
     if (!segment_start) begin
@@ -430,7 +498,8 @@ module pta_unpacker
     end else begin
       phase_in = 5'd0;
     end
-    crc_valid = !empty_segment && !second_half_q;
+    // Run the CRC over the word in its first step only
+    crc_valid = !empty_segment && !word_checked_q;
     if (!crc_valid) begin
       phase_out = phase_in;
     end else if (reaches_word_end) begin
@@ -471,37 +540,61 @@ module pta_unpacker
     end
   end
 
+  // Keep the part group that the head word leaves at its end, so that the
+  // tail after a word needs no division by the group size. A full step
+  // that keeps its word leaves the group grid where it was.
+  logic [2:0] loaded_format;
+
+  assign loaded_format = (retire && packet_valid_q[1]) ? packet_1_q.format : incoming.format;
+
+  always_ff @(posedge clk) begin
+    if (retire || !packet_valid_q[0]) begin
+      part_q <= part_bytes(6'd32, loaded_format);
+    end else if (issue && (split ? split_pop : !ends_segment)) begin
+      part_q <= part_bytes({2'b10, part_q}, packet_0_q.format);
+    end else if (issue && !split) begin
+      part_q <= part_bytes(6'd32 - 6'(end_low), packet_0_q.format);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       segment_q         <= '0;
       segment_started_q <= 1'b0;
       low_q             <= '0;
-      remainder_q       <= '0;
-      second_half_q     <= 1'b0;
+      tail_q            <= '0;
+      word_checked_q    <= 1'b0;
       first_issued_q    <= 1'b0;
       since_first_q     <= 3'd5;
       since_marker_q    <= 3'd4;
     end else begin
       if (issue) begin
         if (split) begin
-          second_half_q     <= 1'b1;
+          word_checked_q    <= !split_pop;
           segment_started_q <= 1'b1;
+          if (ends_segment && !tail_only) begin
+            low_q  <= split_low;
+            tail_q <= '0;
+          end else begin
+            low_q  <= '0;
+            tail_q <= split_tail;
+          end
         end else begin
-          second_half_q <= 1'b0;
+          word_checked_q <= 1'b0;
           if (retire) begin
             segment_q         <= '0;
             segment_started_q <= 1'b0;
             low_q             <= '0;
-            remainder_q       <= '0;
+            tail_q            <= '0;
           end else if (ends_segment) begin
             segment_q         <= segment_q + 2'd1;
             segment_started_q <= 1'b0;
             low_q             <= end_low;
-            remainder_q       <= '0;
+            tail_q            <= '0;
           end else begin
             segment_started_q <= 1'b1;
             low_q             <= end_low;
-            remainder_q       <= word_end_part;
+            tail_q            <= 5'(part_q);
           end
         end
         first_issued_q <= !retire;
@@ -626,8 +719,10 @@ module pta_unpacker
   assign packet_0_next = (retire && packet_valid_q[1]) ? packet_1_q : incoming;
 
   always_ff @(posedge entry_0_clock) begin
-    packet_0_q <= packet_0_next;
-    split_q    <= split_bytes(packet_0_next.format);
+    packet_0_q   <= packet_0_next;
+    split_q      <= split_bytes(packet_0_next.format);
+    lane_bytes_q <= lane_bytes(packet_0_next.format);
+    lane_bound_q <= lane_bound(packet_0_next.format);
   end
 
   always_ff @(posedge entry_1_clock) begin
@@ -640,12 +735,11 @@ module pta_unpacker
   logic [1:0]  decided_entry_q;
   logic [2:0]  decided_format_q;
   logic [4:0]  decided_low_q;
-  logic [3:0]  decided_remainder_q;
+  logic [4:0]  decided_tail_q;
   logic [4:0]  decided_finish_q;
-  logic [3:0]  decided_groups_q;
-  logic        decided_reaches_q;
-  logic        decided_second_half_q;
+  logic [5:0]  decided_total_q;
   logic        decided_split_q;
+  logic        decided_reaches_q;
   logic [4:0]  decided_phase_in_q;
   logic [4:0]  decided_phase_out_q;
   logic        decided_crc_valid_q;
@@ -681,12 +775,11 @@ module pta_unpacker
     decided_entry_q         <= head_pointer_q;
     decided_format_q        <= packet_0_q.format;
     decided_low_q           <= low_q;
-    decided_remainder_q     <= remainder_q;
+    decided_tail_q          <= tail_q;
     decided_finish_q        <= finish[4:0];
-    decided_groups_q        <= reaches_word_end ? word_end_groups : segment_end_groups;
-    decided_reaches_q       <= reaches_word_end;
-    decided_second_half_q   <= second_half_q;
+    decided_total_q         <= reaches_word_end ? word_end_total : segment_end_total;
     decided_split_q         <= split;
+    decided_reaches_q       <= reaches_word_end;
     decided_phase_in_q      <= phase_in;
     decided_phase_out_q     <= phase_out;
     decided_crc_valid_q     <= crc_valid;
@@ -704,9 +797,6 @@ module pta_unpacker
 
   // Prepare pixels, window offset and CRC controls
   logic [5:0]  decided_room;
-  logic [3:0]  decided_size;
-  logic [3:0]  decided_fitting;
-  logic [3:0]  issued_groups;
   logic [4:0]  issued_pixels;
   logic [5:0]  window_offset;
   logic        crossing;
@@ -714,18 +804,9 @@ module pta_unpacker
   logic [31:0] crc_mask;
 
   always_comb begin
-    decided_room    = 6'd32 - 6'(decided_low_q);
-    decided_size    = group_size(decided_format_q);
-    decided_fitting = lane_groups(decided_format_q);
-
-    if (decided_second_half_q) begin
-      issued_groups = decided_groups_q - decided_fitting;
-      window_offset = 6'd14 + 6'(decided_low_q) - 6'(decided_remainder_q) + 6'(decided_fitting * decided_size);
-    end else begin
-      issued_groups = decided_split_q ? decided_fitting : decided_groups_q;
-      window_offset = 6'd14 + 6'(decided_low_q) - 6'(decided_remainder_q);
-    end
-    issued_pixels = 5'(issued_groups * 4'(group_pixels(decided_format_q)));
+    decided_room  = 6'd32 - 6'(decided_low_q);
+    window_offset = 6'(CARRY_BYTES) + 6'(decided_low_q) - 6'(decided_tail_q);
+    issued_pixels = decided_split_q ? lane_pixels(decided_format_q) : whole_pixels(decided_total_q, decided_format_q);
 
     crossing  = (decided_reaches_q ? decided_room : 6'(decided_finish_q) - 6'(decided_low_q)) > 6'(decided_phase_in_q);
     phase_sum = 6'(decided_phase_in_q) + 6'(decided_low_q);
@@ -785,10 +866,10 @@ module pta_unpacker
   end
 
   // Align the step's bytes to its first group
-  logic [111:0] carry_q;
-  logic [367:0] window;
-  logic [367:0] aligned;
-  logic         carry_clock;
+  logic [8*CARRY_BYTES-1:0]      carry_q;
+  logic [8*CARRY_BYTES+255:0]    window;
+  logic [8*CARRY_BYTES+255:0]    aligned;
+  logic                          carry_clock;
 
   assign window    = {step_word_q, carry_q};
   assign aligned   = window >> {step_window_q, 3'd0};
@@ -810,7 +891,7 @@ module pta_unpacker
   );
 
   always_ff @(posedge carry_clock) begin
-    carry_q <= step_word_q[255:144];
+    carry_q <= step_word_q[255:256-8*CARRY_BYTES];
   end
 
 endmodule
