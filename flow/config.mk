@@ -79,9 +79,9 @@ export PTA_GRID_THREADS = 14
 # beside it would fill more than this share of the M6 tracks that the straps leave free (flow/grid.tcl).
 export PTA_GRID_LOAD_BIN = 10
 export PTA_GRID_LOAD_LIMIT = 0.75
-# Nets whose wires the stage also removes. In two runs the router stopped in its third pass on this net's D pin
-# at counter_q[124] (DRT-1231, no access point), outside the region, on a net that the stage had not touched.
-export PTA_GRID_FREED_NETS = _016218_
+# Nets whose wires the stage also removes, for a pin that the router finds without an access point (DRT-1231) when
+# it reopens nets outside the region. The list names nets of one netlist and is empty until a run needs it.
+export PTA_GRID_FREED_NETS =
 
 # Timing repair
 # The hold margin covers the gap between placement estimates and extracted parasitics, and the few picoseconds

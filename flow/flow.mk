@@ -5,7 +5,7 @@ FLOW_WORK ?= $(PTA_ROOT)/build/flow
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pta_slice/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/pta_slice/base
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 and DFFLQx4 have no
 # scan twin and would stop the scan flop swap.
