@@ -98,8 +98,10 @@ First review
    * - DR-11
      - Twelve lanes cannot take a word of 16 pixels per cycle.
      - Minor
-     - The read stalls while a word holds more pixels than there are lanes.
-     - Run ``formats`` at 12 lanes, and ``make lanes16`` at 16 lanes
+     - The groups of a word that do not fit the lanes are issued with the
+       next word's groups, so 12 lanes take 12 pixels a cycle.
+     - Runs ``formats`` and ``stream`` (rate) at 12 lanes, and ``make
+       lanes16`` at 16 lanes
    * - DR-12
      - A packet ending inside its header got a negative payload length.
      - Minor

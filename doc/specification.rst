@@ -430,17 +430,39 @@ and B. A segment whose length is not a whole number of groups ends at its
 last whole group, and the bytes of the part group enter the CRC only.
 
 A word of 8-bit 4:2:2 holds 16 pixels and one of 10-bit 4:2:2 holds 12.8,
-so 16 lanes keep up with a full beat. With fewer lanes the read stalls while
-a word holds more pixels than there are lanes.
+so 16 lanes keep up with a full beat. The unpacker issues at most one step
+a cycle, and a step takes at most one new word. A step fills the lanes with whole
+pixel groups of one segment, at most g = floor(``PIXEL_LANES`` / p) groups
+of p pixels. The groups of a word that do not fit the lanes are issued in
+the next step together with the groups of the segment's next word. Where g
+groups take less than a word (8-bit 4:2:2 below 16 lanes, 10-bit 4:2:2
+below 14 lanes), the lanes set the rate: a segment of n groups takes
+ceil(n / g) cycles if it starts at a word boundary, and at most one cycle
+more if it starts inside a word. Otherwise the words set the rate, and a
+segment takes one cycle for each word that holds bytes of it. A segment
+with no bytes takes one cycle. At 12 lanes a full-size packet of one
+segment (46 words) therefore takes 62 cycles in 8-bit 4:2:2 and 49 in
+10-bit 4:2:2. Over a long segment the lanes take these pixels a cycle:
 
-A frame end costs the unpacker four cycles. After the last word of a packet
-with the RTP marker bit set, it idles three cycles before it starts the next
-packet, and that shift brings its reads into step with the writes on the
-reorder banks, so one read then meets a write and waits a cycle. A
-full-size packet of 46 words arrives in 48 beats and leaves two cycles
-spare. Back-to-back full-size packets in a format whose words fit the lanes
-are therefore unpacked as fast as they arrive while at most every second
-packet ends a frame. Above that rate each further frame end puts the
+======  ==============  ========  ========  ========  ========  ========
+Format  Pixels a word   12 lanes  13 lanes  14 lanes  15 lanes  16 lanes
+======  ==============  ========  ========  ========  ========  ========
+0       16              12        12        14        14        16
+1       12.8            12        12        12.8      12.8      12.8
+======  ==============  ========  ========  ========  ========  ========
+
+Formats 2 to 5 hold at most 10.7 pixels a word and are issued at one word
+a cycle at every lane count.
+
+After the last step of a packet with the RTP marker bit set, the unpacker
+idles three cycles before it starts the next packet. Where the lanes set the
+rate, a frame end costs these three cycles. Where the words set it, a frame
+end costs four cycles, because that shift brings the reads into step with
+the writes on the reorder banks, so one read then meets a write and waits a
+cycle. A full-size packet of 46 words arrives in 48 beats and leaves two
+cycles spare. Back-to-back full-size packets in a format whose words fit the
+lanes are therefore unpacked as fast as they arrive while at most every
+second packet ends a frame. Above that rate each further frame end puts the
 unpacker two cycles behind, and released packets wait in their slots. From
 empty, the eight slots absorb about 140 full-size packets in a row that each
 end a frame. After that about one payload in 25 finds no slot free and is
@@ -502,8 +524,9 @@ packet starts, accumulated over the packet, and written back through a
 write-back queue of two entries in slot B. A packet that starts while an
 earlier packet of its flow is still accumulating or queued takes the newest
 of those results, from the accumulate stage or the queue, in place of the
-SRAM word, so back-to-back packets of one flow chain without a read. The
-loop is as long as the packet.
+SRAM word, so back-to-back packets of one flow chain without a read. Every
+other packet takes the SRAM word, which includes a word that the host wrote
+after the flow's last write-back. The loop is as long as the packet.
 
 Events and alarms
 -----------------

@@ -552,12 +552,13 @@ twelve runs are sign-off's limit.
 
 **Unpacker reset value.** In ``pta_unpacker``, the reset value of
 ``since_previous_q`` changed from 5 to 4 (bit 0 inverted) is equivalent to
-the design. The counter is read only when a packet retires, to set
-``since_older_q``, which is used only while ``older_valid_q`` is set. The
-first retire after a reset clears ``older_valid_q`` and sets
-``since_previous_q`` to 1, so no reset value of ``since_previous_q`` reaches
-an output. The 4 also becomes 5 one cycle after the reset, before any packet
-can retire.
+the design. The counter is read when a packet retires, to set
+``since_older_q``, which is used only while ``older_valid_q`` is set, and at
+a packet's first step, where it decides chaining only while
+``previous_valid_q`` is set. Both valid bits are clear until the first
+retire after a reset, which sets ``since_previous_q`` to 1, so no reset
+value of ``since_previous_q`` reaches an output. The 4 also becomes 5 one
+cycle after the reset, before any packet can start.
 
 ``make mutant-proofs`` proves it. ``formal/unpacker_since_previous.patch``
 makes the mutated copy (renamed ``pta_unpacker_mutant``) in
@@ -575,10 +576,10 @@ decides it. The proof rests on these assumptions:
   ``formal/clock_gate_model.sv``.
 
 It ends with ``proved equivalent in 20 s``. ``make mutant-proofs-bad`` runs
-the same comparison on a copy in which ``previous_valid_q`` resets to 1
-(``formal/unpacker_previous_valid.patch``), which the outputs show, and
-passes only if it ends in a counterexample. It finds one at frame 7 in
-31 s, and ``make mutant-proofs FORMAL_UNPACKER_PATCH=unpacker_previous_valid.patch``
+the same comparison on a copy in which ``first_issued_q`` resets to 1
+(``formal/unpacker_first_issued.patch``), which the outputs show, and
+passes only if it ends in a counterexample. It finds one at frame 6 in
+39 s, and ``make mutant-proofs FORMAL_UNPACKER_PATCH=unpacker_first_issued.patch``
 fails on it.
 
 **Reorder write record load.** The check's mutant in ``pta_reorder`` ties

@@ -159,7 +159,7 @@ formal-reorder: formal-tools
 
 # The bad inputs change what the outputs show, so each comparison must end in a counterexample.
 formal-unpacker-bad: formal-tools
-	$(call formal_unpacker_proof,unpacker_previous_valid,unpacker_previous_valid.patch,counterexample)
+	$(call formal_unpacker_proof,unpacker_first_issued,unpacker_first_issued.patch,counterexample)
 
 formal-order-bad: formal-tools
 	$(call formal_order_proof,realigner_mark_kept,realigner_mark_kept.patch,counterexample)
