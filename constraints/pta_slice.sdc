@@ -108,6 +108,9 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 1882 -ignore_clock_latency -from [get_ports core_rst_n]
+# csr_ack is a reg_clk port that the core reset gates as well, so the assertion has one reg_clk period to reach it,
+# less the port's output delay, like any reg_clk output.
+set_max_delay $reg_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports csr_ack]
 # See above: core_rst_n release is retimed by its synchronizers.
 set_false_path -hold -from [get_ports core_rst_n]
 # Bounded to two reg_clk periods, as core_rst_n is to two core_clk periods.
