@@ -337,6 +337,8 @@ Core reset during a register access             ``csr_ack`` is low while the cor
                                                 edge of ``reg_clk`` at which ``csr_req`` was low, and before one at which
                                                 ``csr_ack`` was high. A reset that asserts at such an edge may count either
                                                 way. A request that the reset does not meet is taken once the core is out of
-                                                reset.
+                                                reset. If you keep ``csr_req`` high after an acknowledge that the reset did not
+                                                meet, the access is not performed again, and ``csr_ack`` rises once the core is
+                                                out of reset, with ``csr_rdata`` unchanged.
 Register port reset during an access            ``csr_ack`` falls at once. A write may or may not be performed, and is never torn.
 ==============================================  ===========================================================

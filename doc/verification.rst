@@ -190,7 +190,8 @@ Run                  Stimulus and checks                                        
                      lane step puts the smallest and the largest value of each component at
                      every pair of lanes in a group of four, up to the twelfth lane, each line
                      a frame that reports its range, and lines continued by packets shorter and
-                     longer than the padding of the line's CRC block.
+                     longer than the padding of the line's CRC block, sent apart and sent back
+                     to back so that each packet chains, with paddings up to 31 bytes.
 ``parser``           Headers cut at every byte from 57 to the end of one, two and three SRD      DR-1, DR-12, DR-15,       0.6 s
                      headers with and without a tag, runts, packets that are not RTP, segments   counting once
                      past the end, MAC errors, payloads of 64, 65 and 280 words, and 72
@@ -253,7 +254,9 @@ Run                  Stimulus and checks                                        
                      and ``PACKETS``. A write acknowledged after the reset began must hold its
                      value, and a read so acknowledged must return the value after the reset.
                      A timing model commit under ``FLOW_WRITE_MASK`` 0x04 that a core reset
-                     meets at 16 offsets must write only the fills.
+                     meets at 16 offsets must write only the fills. Reads whose ``csr_req``
+                     stays high through a core reset that starts after ``csr_ack`` was seen
+                     must keep the value read before the reset.
 ``counterexamples``  The cases found by the protocol models, replayed on fresh flows: a fill     Protocol model            2.0 s
                      far below ``highest``, a duplicate of a waiting packet, a hold on a quiet   counterexamples, hold
                      port that must time out, and a late packet that is also malformed. The      time-out
@@ -513,60 +516,113 @@ Mutants that survive
 
 The mutant check keeps a mutant as a survivor when no run catches it and its
 own proof does not finish within about a minute, so the survivors of two runs
-can differ. Two were reported at sign-off (29 of 30 and 19 of 20 caught). A
-run of the check on the present sources with its default draw (``signoff run
-signoff/pta_slice.toml --only mutants``, 282 s on five cores) also caught 29
-of 30 and 19 of 20, and kept the unpacker's mutant and one in
-``pta_reorder`` instead of the register core's. Each of the three is settled
-as below.
+can differ. On the present sources, with the check's default draw, it
+catches 29 of 30 and 20 of 20 (``signoff run signoff/pta_slice.toml -j 3
+--only design,bench,mutants``, 411 s on three cores). It sets two control
+mutants aside by its own rule, without proof: one in ``pta_parser`` and the
+reset value of ``since_previous_q`` in ``pta_unpacker``. The one survivor is
+the reorder write record load, which is proved equivalent. Without the two
+phases added for the line CRC and the register front end below, the same
+draw caught 28 of 30 and 19 of 20. Each mutant is settled as follows, by its
+number in ``mutants.csv``:
 
-**Register core load condition.** In ``pta_register_core``, the load
-condition of the request registers (``write_q``, ``address_q``, ``data_q``)
-inverted loads them from the front end in every cycle but the one that starts
-a request. This mutant can be seen at the ports. The front end loads its
-request fields whenever ``csr_req`` is high and no request is pending, and
-that includes the time in which ``reg_rst_n`` is low. A commit that waits
-through a core reset is served as soon as the core reset ends. A register
-port reset that follows within a few nanoseconds lets a request raised during
-it reach the front end's fields while the buffer model still holds the
-commit, whose answer comes six cycles after its first slot C. The mutated
-core then takes the new request's read flag and loads the snapshot when the
-commit is answered, so a later read of snapshot word 1 returns 0 instead of
-the word last read. A sweep of the port reset without the core reset showed
-no difference, because the core then starts the commit within four core
-cycles of the front end, and new fields come at least three ``reg_clk``
-cycles (12 ns) after the request, 0.7 ns after the last cycle in which the
-core reads the old ones. An attempt to prove the mutant equivalent at the
-register port showed that the front end takes new fields during its reset,
-and a sweep in simulation then found the sequence.
+======  ==========================================  ================  =====================================
+Number  Mutant                                      Check's verdict   Settled by
+======  ==========================================  ================  =====================================
+7       ``pta_reorder`` write record load           Survivor          ``make mutant-proofs``, proved
+                                                                      equivalent in 22 s
+11      ``pta_line_crc`` alignment by 16 bytes      Caught by         New phase of ``formats``
+                                                    ``formats``
+106     ``pta_register_front`` acknowledge seen     Caught by         New phase of ``resets``
+                                                    ``resets``
+101     ``pta_unpacker`` reset value                Set aside         ``make mutant-proofs``, proved
+                                                                      equivalent in 26 s
+======  ==========================================  ================  =====================================
 
-The ``resets`` run now ends with this case, 80 times over: a commit of timing
-row 201 is raised during a 25 ns core reset, a register port reset follows
-0 to 7.9 ns after the core reset ends (in steps of 0.1 ns), and a read of
-word 1 raised during the port reset must return word 1 of row 200, which was
-read into the snapshot just before. The design passes. The testbench built
-with the mutated core fails at 8 of the 80 steps, the first at 2.5 ns
-(``snapshot word 1 reads 00000000 ... expected 5a000019``, ``BENCH FAIL``).
-The case is a phase of ``resets`` rather than a run of its own, because the
-twelve runs are sign-off's limit.
+**Line CRC alignment.** Mutant 11 holds bit 31 of ``data_value`` in
+``pta_line_crc`` at 0 when the last alignment stage advances a chunk by 16
+bytes (``middle_power_q`` is 1). The stage takes that step only when a
+packet continues its line inside a CRC block whose padding is 16 bytes or
+more, and the packet's first word holds more bytes than the padding. The
+padding is carried into a packet only when the packet chains to the
+previous packet of its flow, which needs it to start within four cycles of
+that packet's last step. The line's CRC enters the frame signature, so the
+mutant can be seen in FRAME_SUMMARY. No run reached the step: a probe bound
+to ``pta_line_crc`` in a scratch build counted the alignment selects of all
+twelve runs and found no advance by 16 bytes. The lines continued by pieces
+in ``formats`` are sent 40 cycles apart, so they do not chain, and the
+chaining sequences carry paddings of 2 and 8 bytes.
+
+``formats`` now also sends three lines of ten pieces each for a 10-bit
+4:2:2 flow and an 8-bit 4:4:4 flow, back to back so that every piece
+chains. Two pieces longer than the padding are followed by two that fit it
+(a piece is longer where no group fits), so the second longer piece meets a
+padding of 17 bytes or more. The probe counted 21 advances by 16 bytes in
+that run, 28 retreats with a padding of 16 bytes or more and 3 with less.
+The design passes. The testbench built with sign-off's mutated netlist at
+mutant 11 (``+signoff_mutant=11``), and again with a patched copy of
+``pta_line_crc.sv``, fails ``formats`` with 4 errors, the first at the
+first frame of the phase (``event from source 2 is b33000019f98cb1b,
+expected b33000012702905e``).
+
+**Acknowledge seen by the host.** Mutant 106 inverts ``ack_q`` in the update
+of ``ack_seen_q`` in ``pta_register_front``, so ``ack_seen_q`` is 0 after
+every cycle in which ``ack_q`` was 1. A core reset that finds ``csr_req``
+and ``ack_q`` high then withdraws the acknowledge and raises the request
+again, also after the host has seen ``csr_ack``, and the core performs the
+access a second time. The Interface (Requests that meet) counts such a reset
+as not meeting the request, so the design keeps the acknowledge, and
+``csr_ack`` comes back after the reset with the same read data. The
+difference shows only while the host keeps ``csr_req`` high after it has
+seen ``csr_ack``. The testbench's host samples ``csr_ack`` just before a
+rising edge of ``reg_clk`` and lowers ``csr_req`` just after that edge, so
+no run caught the mutant.
+
+``resets`` now also reads ``BLACK_LEVEL`` four times, each after writing
+0x0A00 to 0x0A03 into it, with ``csr_req`` kept high after ``csr_ack`` is
+seen. A 20 ns core reset starts 0.6, 2.3, 3.9 and 9.1 ns after the sample at
+which the host saw the acknowledge. The testbench waits for ``csr_ack``
+again, requires the written value, lowers ``csr_req``, and a new read must
+return the reset value 0x110. The design passes. The testbench built with
+the mutated netlist at mutant 106, and again with a patched copy of
+``pta_register_front.sv``, fails ``resets`` at all four delays (``register
+0003 reads 00000110 after a core reset 600 ps after its acknowledge,
+expected 00000a00 as before it``).
+
+**Register core load condition.** An earlier draw kept a mutant that inverts
+the load condition of the request registers in ``pta_register_core``
+(``write_q``, ``address_q``, ``data_q``), and ``resets`` ends with the phase
+written for it: a commit of timing row 201 raised during a 25 ns core reset,
+a register port reset 0 to 7.9 ns after the core reset ends, and a read of
+snapshot word 1 raised during the port reset, which must return the word
+read just before. The present draw takes another mutant of these registers
+(the value loaded into ``write_q`` stuck at 1), which ``events`` catches.
+The phase no longer catches the inverted condition: a copy of the RTL with
+it passes all twelve runs, and so does the phase swept from 0 to 50 ns in
+steps of 0.25 ns in a scratch copy of the testbench. A request starts in the
+front end only while ``core_sync_rst_n`` is high, and a trace of the design
+shows the front end taking the read's fields 10.8 to 15.8 ns after the core
+leaves reset, over the 80 steps. Whether another sequence shows the inverted
+condition at the ports has not been settled.
 
 **Unpacker reset value.** In ``pta_unpacker``, the reset value of
 ``since_previous_q`` changed from 5 to 4 (bit 0 inverted) is equivalent to
-the design. The counter is read when a packet retires, to set
-``since_older_q``, which is used only while ``older_valid_q`` is set, and at
-a packet's first step, where it decides chaining only while
+the design. The check sets it aside in the present draw, and ``make
+mutant-proofs`` proves it. The counter is read when a packet retires, to
+set ``since_older_q``, which is used only while ``older_valid_q`` is set,
+and at a packet's first step, where it decides chaining only while
 ``previous_valid_q`` is set. Both valid bits are clear until the first
 retire after a reset, which sets ``since_previous_q`` to 1, so no reset
 value of ``since_previous_q`` reaches an output. The 4 also becomes 5 one
 cycle after the reset, before any packet can start.
 
-``make mutant-proofs`` proves it. ``formal/unpacker_since_previous.patch``
-makes the mutated copy (renamed ``pta_unpacker_mutant``) in
-``build/formal``. ``formal/unpacker_equivalence.sv`` instantiates it beside
-``pta_unpacker``, both with ``PIXEL_LANES`` = 12 as in the slice, feeds them
-the same inputs and asserts that every output is equal in every cycle. Yosys
-builds the miter (``read_slang``, ``clk2fflogic``) and ABC's ``dprove``
-decides it. The proof rests on these assumptions:
+``formal/unpacker_since_previous.patch`` makes the mutated copy (renamed
+``pta_unpacker_mutant``) in ``build/formal``.
+``formal/unpacker_equivalence.sv`` instantiates it beside ``pta_unpacker``,
+both with ``PIXEL_LANES`` = 12 as in the slice, feeds them the same inputs
+and asserts that every output is equal in every cycle. Yosys builds the
+miter (``read_slang``, ``clk2fflogic``) and ABC's ``dprove`` decides it.
+The proof rests on these assumptions:
 
 - Every flop of both copies starts at zero, as in sign-off's own proofs.
 - ``rst_n`` is low at the first clock edge and free after it, so a reset in
@@ -575,11 +631,11 @@ decides it. The proof rests on these assumptions:
 - The clock gate cell is the latch model in
   ``formal/clock_gate_model.sv``.
 
-It ends with ``proved equivalent in 20 s``. ``make mutant-proofs-bad`` runs
+It ends with ``proved equivalent in 26 s``. ``make mutant-proofs-bad`` runs
 the same comparison on a copy in which ``first_issued_q`` resets to 1
 (``formal/unpacker_first_issued.patch``), which the outputs show, and
 passes only if it ends in a counterexample. It finds one at frame 6 in
-39 s, and ``make mutant-proofs FORMAL_UNPACKER_PATCH=unpacker_first_issued.patch``
+41 s, and ``make mutant-proofs FORMAL_UNPACKER_PATCH=unpacker_first_issued.patch``
 fails on it.
 
 **Reorder write record load.** The check's mutant in ``pta_reorder`` ties
@@ -657,7 +713,7 @@ Bad input                  Change                                           Resu
                            cleared, so a packet without a descriptor that   13, in 1 s
                            follows one with a descriptor also ends
 ``reorder_record_lost``    The compare of write record 1 stuck at 0, so     Counterexample at frame 3,
-                           the second packet in flight never gets its       in 12 s
+                           the second packet in flight never gets its       in 10 s
                            slot
 =========================  ===============================================  ==========================
 
@@ -668,19 +724,19 @@ found two packets in flight at frame 10 of the first part. On the
 ``reorder_record_lost`` copy, the outputs and bank pins alone differ at frame
 4 (``bmc3``).
 
-These are the figures of two runs of each target on the project machine,
-with other jobs on eight of its fifteen cores. CI runs both. An undecided
+These are the figures of one run of each target on the present sources, on
+the project machine shared with other jobs. CI runs both. An undecided
 proof, a patch that no longer applies or a missing tool fails the target.
 
 ==========================  ===================  ================================================
-Target                      Time                 Lines of the first run
+Target                      Time                 Lines of the run
 ==========================  ===================  ================================================
-``make mutant-proofs``      53 s, 53 s           ``unpacker_since_previous: proved equivalent in
-                                                 27 s``, ``front_end_order: proved that the order
-                                                 holds in 1 s``, ``reorder_record_load: proved
-                                                 equivalent in 25 s``
-``make mutant-proofs-bad``  51 s, 59 s           Counterexamples at frames 7, 13 and 3, in 38 s,
-                                                 1 s and 12 s
+``make mutant-proofs``      48 s                 ``unpacker_since_previous: proved equivalent in
+                                                 26 s``, ``front_end_order: proved that the order
+                                                 holds in 0 s``, ``reorder_record_load: proved
+                                                 equivalent in 22 s``
+``make mutant-proofs-bad``  52 s                 Counterexamples at frames 6, 13 and 3, in 41 s,
+                                                 1 s and 10 s
 ==========================  ===================  ================================================
 
 Netlist checks

@@ -251,6 +251,8 @@ class Scenario:
                 nanoseconds += (int(kind[1]) + int(kind[2])) // 1000
             elif kind[0] == "x":
                 nanoseconds += int(int(kind[1]) * CORE_PERIOD_NS) + int(kind[2]) // 1000
+            elif kind[0] == "l":
+                nanoseconds += 1000 + (int(kind[4]) + int(kind[5])) // 1000
         return int(nanoseconds / CORE_PERIOD_NS) + 1
 
     def drain_cycles(self):
@@ -572,7 +574,7 @@ class Scenario:
                     handle.write("%s %d %016x\n" % ("o" if index in optional else "e", epoch, word))
         beats = sum(1 for line in self.core if line.startswith("B "))
         print("%-14s %5d packets %6d beats %5d register accesses %5d events" % (
-            self.name, self.packets_sent, beats, sum(1 for line in self.reg if line[0] in "wrcqhjpvab"),
+            self.name, self.packets_sent, beats, sum(1 for line in self.reg if line[0] in "wrcqhjpvabl"),
             len(self.model.events)))
 
 
@@ -1322,6 +1324,25 @@ def run_formats(scenario):
                 payload = pack_groups(flow.format, legal_samples(rng, flow.format, groups))
                 spaced(scenario, scenario.video(flow, payload=payload, segments=[(len(payload), 0, line)],
                                                 marker=1 if piece == 8 else 0))
+            flow.timestamp += 1
+
+    # Pieces sent back to back chain, so the next piece meets a running register that still holds the padding.
+    # Two longer pieces in a row leave a padding of 17 bytes or more for the second, and two that fit follow,
+    # so that paddings above and below 16 bytes are met in both directions.
+    scenario.label("lines continued by chained pieces, two longer than the padding and two that fit")
+    for flow in (flows[1], flows[3]):
+        group_bytes = GROUP_BYTES[flow.format]
+        for line in range(320, 323):
+            padding = 0
+            for piece in range(10):
+                if padding >= group_bytes and piece % 4 >= 2:
+                    groups = rng.randint(1, padding // group_bytes)
+                else:
+                    groups = padding // group_bytes + rng.randint(1, 3)
+                padding = (padding - groups * group_bytes) % 32
+                payload = pack_groups(flow.format, legal_samples(rng, flow.format, groups))
+                scenario.send(scenario.video(flow, payload=payload, segments=[(len(payload), 0, line)],
+                                             marker=1 if piece == 9 else 0))
             flow.timestamp += 1
 
     scenario.label("empty segments that open a line")
@@ -2487,6 +2508,7 @@ def run_resets(scenario):
 
     masked_commit_resets(scenario)
     register_access_resets(scenario)
+    held_read_resets(scenario)
 
     scenario.label("snapshot and staging register kept through a core reset")
     row = 230
@@ -2582,6 +2604,24 @@ def register_access_resets(scenario):
             scenario.model.core_reset()
     scenario.write(model.REG_BLACK_LEVEL, model.CONFIG_RESET[model.REG_BLACK_LEVEL])
     scenario.flush_discard()
+
+
+def held_read_resets(scenario):
+    """Reads of BLACK_LEVEL whose request the host holds after csr_ack, through a core reset.
+
+    The reset starts 0.6 to 9.1 ns after the host has seen the acknowledge,
+    so it does not meet the access. csr_ack comes back after the reset with
+    the value read before it, and a new read then finds the reset value.
+    """
+    scenario.label("a core reset after the acknowledge of a read whose request stays raised")
+    for step, delay_ps in enumerate((600, 2_300, 3_900, 9_100)):
+        value = 0x0A00 | step
+        scenario.write(model.REG_BLACK_LEVEL, value)
+        scenario.to_reg()
+        scenario.reg.append("l %04x %08x %08x %d 20000" % (model.REG_BLACK_LEVEL, value, ALL_ONES, delay_ps))
+        scenario.model.core_reset()
+        scenario.read(model.REG_BLACK_LEVEL)
+        scenario.flush_discard()
 
 
 def masked_commit_resets(scenario):

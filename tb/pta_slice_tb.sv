@@ -897,6 +897,61 @@ module pta_slice_tb;
       fail($sformatf("register %04h reads %08h, expected %08h under mask %08h", address, read_data, expected, mask));
   endtask
 
+  // Read held through a core reset
+  // The host keeps csr_req high after it has seen csr_ack, and a core reset starts delay_ps after that sample. The
+  // reset does not meet the access, so csr_ack must come back after it with the data read before it.
+  task automatic reg_held_read(input logic [13:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                               input int delay_ps, input int length_ps);
+    int waited;
+    register_accesses++;
+    waited = 0;
+    do begin
+      reg_sample();
+      waited++;
+    end while ((!reg_rst_n || csr_ack) && waited < 2000);
+    reg_drive();
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = address;
+    csr_wdata = '0;
+
+    // wait for the acknowledge, then reset the core with the request still raised
+    waited = 0;
+    do begin
+      reg_sample();
+      waited++;
+    end while (!csr_ack && waited < 2500);
+    if (!csr_ack) begin
+      fail($sformatf("no csr_ack for address %04h within 10 us", address));
+      csr_req = 1'b0;
+      return;
+    end
+    if ((csr_rdata & mask) != expected)
+      fail($sformatf("register %04h reads %08h, expected %08h under mask %08h", address, csr_rdata, expected, mask));
+    pulse_core_reset(delay_ps, length_ps);
+    #((delay_ps + length_ps) / 1000.0);
+
+    // expect the same acknowledge and data once the core is out of reset
+    waited = 0;
+    do begin
+      reg_sample();
+      waited++;
+    end while (!csr_ack && waited < 2500);
+    if (!csr_ack)
+      fail($sformatf("no csr_ack for address %04h after a core reset %0d ps after its acknowledge", address, delay_ps));
+    else if ((csr_rdata & mask) != expected)
+      fail($sformatf("register %04h reads %08h after a core reset %0d ps after its acknowledge, expected %08h as before it",
+                     address, csr_rdata, delay_ps, expected));
+    reg_drive();
+    csr_req = 1'b0;
+    waited = 0;
+    do begin
+      reg_sample();
+      waited++;
+    end while (csr_ack && waited < 2500);
+    if (csr_ack) fail("csr_ack stayed high after csr_req fell");
+  endtask
+
   task automatic reg_read_words(input logic [13:0] address, input int words, output logic [127:0] value,
                                 output bit complete);
     value = '0;
@@ -1067,6 +1122,10 @@ module pta_slice_tb;
                            address, read_data, after ? data : other, after ? "after" : "before or during"));
         end
         "x": void'($fscanf(reg_file, " %d %d", armed_reset_cycles, armed_reset_ps));
+        "l": begin
+          void'($fscanf(reg_file, " %h %h %h %d %d", address, data, mask, value, second));
+          reg_held_read(address, data, mask, value, second);
+        end
         "a": begin
           bit after;
           void'($fscanf(reg_file, " %h %h %h %h", address, data, other, mask));
