@@ -409,16 +409,16 @@ Run                  Descriptors  Hit no   Cleared   Worst  Worst E to    Writte
                                   flow     by reset  loop   write-back    E+9 and E+10            reads
 ===================  ===========  =======  ========  =====  ============  ======================  =========
 ``power_virus``      2,400        0        0         5      10            0, 0, 2,400             0
-``registers``        16           1        0         5      10            5, 4, 6                 0
+``registers``        21           1        0         5      10            8, 5, 7                 0
 ``sequence``         190          0        0         5      10            63, 64, 63              0
 ``timing_model``     724          0        0         5      10            215, 425, 84            0
-``formats``          525          0        0         5      10            183, 179, 163           6
+``formats``          585          0        0         5      10            198, 205, 182           61
 ``parser``           194          5        0         5      10            108, 32, 49             0
-``reorder``          217          0        0         5      10            0, 0, 217               39
-``stream``           908          0        0         5      10            226, 21, 661            14
+``reorder``          241          5        0         5      10            0, 63, 173              39
+``stream``           1,122        0        0         5      10            100, 288, 734           14
 ``commit_race``      1,034        0        0         5      10            600, 169, 265           896
-``events``           129          0        0         5      10            18, 0, 111              14
-``resets``           189          0        73        5      10            31, 52, 33              17
+``events``           429          0        0         5      10            112, 300, 17            313
+``resets``           189          0        74        5      10            31, 54, 30              17
 ``counterexamples``  86           0        0         5      10            39, 25, 22              18
 ===================  ===========  =======  ========  =====  ============  ======================  =========
 
