@@ -107,8 +107,10 @@ outside the block.
 The block has its own reset synchronizers, so you can drive both resets
 straight from the chip's reset controller. Inside the block, assertion
 reaches every synchronizer and gated output within 1,882 ps
-(``core_rst_n``) or 8 ns (``reg_rst_n``) of the pin. Release needs no
-timing from you, because the synchronizers retime it.
+(``core_rst_n``) or 8 ns (``reg_rst_n``) of the pin. ``csr_ack``, which
+the core reset gates as well, falls within one ``reg_clk`` period less
+its output delay of ``core_rst_n`` falling. Release needs no timing from
+you, because the synchronizers retime it.
 
 Port budgets
 ------------
