@@ -34,6 +34,22 @@ of Verilator 5.046 simulated the constant function that held them wrongly.
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
+Five faults seen at the ports after the freeze changed the RTL, each with a
+bench case that failed before the change and passes after it
+(`runs/port_faults.rst`): the register port no longer acknowledges an
+access while the core is in reset, and performs a request that a core reset
+met again with its own commit mask (commit 263cbab); the unpacker issues
+the rest of a word with the next word's groups, which takes 12 lanes to
+11.3 pixels a cycle over full-size packets, and chains a packet only to a
+result still in flight (2a18938); the event queue writes an EVENTS_DROPPED
+report once two words are stored, so that only the excess over the host's
+rate and one event a report are lost, and the sequence check keeps
+`highest` for an SSRC change in the late window, so that a gap fill with a
+new SSRC counts nothing lost (7df1d02). The core reset's path to `csr_ack`
+has its own bound in the constraints (bdbcbe5). Synthesis of the current
+RTL gives 76,032 standard cells, 13,416 flops and 10,979.0 um2 of
+standard-cell area.
+
 | Figure at the freeze | Value |
 |---|---|
 | Standard cells at synthesis (scan netlist, 12 pixel lanes) | 74,013 |
