@@ -95,15 +95,13 @@ export HOLD_SLACK_MARGIN = 15
 export PTA_ECO_HOLD_MARGIN = 5
 # Hold paths under this slack (ps) on the extraction get slower threshold voltages where setup can spare them.
 export PTA_ECO_HOLD_TARGET = 0
-# Clock cells that the ECO speeds up by threshold voltage, named by the port skew check on run closure_2.
-export PTA_ECO_FASTER_CLOCK_CELLS = port_clock_1 port_clock_1_trunk
+# Clock cells that the ECO speeds up by threshold voltage, named by the port skew check of one layout. The names
+# belong to that layout's tree, so the list is empty until a sign-off run of the current layout names cells.
+export PTA_ECO_FASTER_CLOCK_CELLS =
 # Cells that the ECO stage slows by one threshold voltage for misses that sign-off names and its own rounds leave
-# alone (flops, clock cells, hold buffers already at the slowest). With the grid stage's straps, sign-off read the
-# port registers against a reference register whose clock had become later, so the event port registers were
-# 48.2 ps early (at most 47.05 ps), and the scan path from evt_tdata[9] into u_model.stage2_block_wrapped[0][18]
-# missed hold by 8.5 ps at SS. port_clock_7 is the trunk cell of the event port registers alone; slower, it moves
-# them and the launch of that scan path later, and the launching flop goes slower too.
-export PTA_ECO_SLOWER_CELLS = port_clock_7 u_events.evt_tdata\\[9\\]$$_DFFE_PP_
+# alone (flops, clock cells, hold buffers already at the slowest). Like the list above, it names cells of one
+# layout and is empty until a sign-off run of the current layout needs it.
+export PTA_ECO_SLOWER_CELLS =
 export TNS_END_PERCENT = 100
 
 # Slew repair aims 20% under Liberty's 320 ps, because extracted wires gave up to 16% more slew than the
