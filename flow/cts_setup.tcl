@@ -30,3 +30,20 @@ puts "Clock tree setup: [llength $::pta_sram_clock_pins] SRAM clock pins taken o
 if {[llength $::pta_sram_clock_pins] != 10} {
   error "expected 10 SRAM clock pins, found [llength $::pta_sram_clock_pins]"
 }
+
+# Note the clock net of every clock gate
+# In the tree stage of run closure_3 the builder, which clocks the gates on a tree of their own, left one gate's
+# clock pin unconnected (u_picture.u_unpacker.g_buffer[1].u_entry_gate.u_icg, one of 182 on core_clk), so its 256
+# flops had no clock. The nets are noted here so that the stage after the tree can hang such a gate again.
+set ::pta_gate_clock_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "clock gate [$inst getName] has no clock net before the tree"
+  }
+  lappend ::pta_gate_clock_nets [list $inst [$net getName]]
+}
+puts "Clock tree setup: [llength $::pta_gate_clock_nets] clock gates noted"
