@@ -10,6 +10,10 @@ floorplan_default_goal := $(.DEFAULT_GOAL)
 export FLOORPLAN_UTILIZATION  = 54
 export FLOORPLAN_ASPECT_RATIO = 1.5
 export FLOORPLAN_CORE_MARGIN  = 2.16
+# The core is held at the outline of the RTL freeze, which the die area target names. Sized from the netlist of
+# the changed RTL (2.2% more cell area), the die grew to 45,953 um2 in run closure_3. The floorplan check still
+# judges the utilization against the target.
+export FLOORPLAN_CORE_SIZE    = 170.64 254.88
 export FLOORPLAN_TAP_DISTANCE = 25
 export PRE_FLOORPLAN_TCL      = $(FLOORPLAN_DIR)/floorplan.tcl
 

@@ -103,6 +103,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 set core_width [expr {$width_grid * round(sqrt($core_area / $aspect_ratio) / $width_grid)}]
 set core_height [expr {$height_grid * round($core_width * $aspect_ratio / $height_grid)}]
+
+# Hold the outline where one is given
+if {$::env(FLOORPLAN_CORE_SIZE) ne ""} {
+  lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
+  set rows [expr {int($core_height / $row_height)}]
+  set taps_per_row [expr {5 + $core_width / (4.0 * $tap_distance)}]
+  set tap_total [expr {$rows * $taps_per_row * $tap_area}]
+  puts "Floorplan: outline held at $core_width x $core_height um (FLOORPLAN_CORE_SIZE)"
+}
 set utilization [expr {100.0 * ($scan_cell_area + $tap_total + $macro_area) / ($core_width * $core_height)}]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
