@@ -71,3 +71,69 @@ case, one for each report, because each report takes a word from the host.
 At 13 and 15 lanes 8-bit 4:2:2 runs at 12 and 14 pixels a cycle, because a
 step takes whole pixel groups. Synthesis of the mended RTL gives 76,032
 standard cells and 10,979.0 um2 (74,013 and 10,734.1 um2 at the freeze).
+
+Layout of the changed RTL (run closure_3)
+-----------------------------------------
+
+The changed RTL was laid out once, every stage from an empty build folder
+on 12 threads: flow inputs of commit bdbcbe5 to the grid stage, and the ECO
+stage at ad61eda, whose named cell lists were emptied because their names
+belong to the earlier tree. The own checks ran beside sign-off.
+
+An earlier start stopped at placement, where ``csr_ack`` missed setup by
+216 ps: the front end now gates it with the core reset, and the core reset
+pin's bound of two core periods less the port's 2 ns output delay left a
+required time of -118 ps. The path got one ``reg_clk`` period less the
+output delay (commit bdbcbe5), which gave +132 ps at placement, and the run
+was started again.
+
+=============================  ======================================================
+Stage                          Result
+=============================  ======================================================
+Synthesis                      76,032 cells, 13,416 flops, 10,979.0 um2
+Placement with repair          setup +33.5 ps on estimates
+Clock tree with repair         setup -1.7 ps, hold +12.4 ps, 6,889 hold buffers
+Global route                   no overflow, 253 hold buffers, 12 min
+Detailed route                 23,550, 3,114, 2,361, 118, 0 markers; 63 min, 40.7 GB
+Grid stage                     249 strap segments, 9,746 vias, 749 nets rerouted,
+                               markers 6,702, 347, 83, 61, 61, 0; 18 min, 39.3 GB
+ECO stage                      66 cells faster, 1 slower; setup +2.2 ps on its own
+                               extraction
+Sign-off                       SIGNOFF FAIL, 17 checks passed
+=============================  ======================================================
+
+Sign-off found these misses, each recorded here and none waived:
+
+- The tree builder left the clock pin of
+  ``u_picture.u_unpacker.g_buffer[1].u_entry_gate.u_icg`` unconnected
+  (``structure``: undriven pin). The gate was on ``core_clk`` in the placed
+  database and had lost it after ``clock_tree_synthesis``, which clocks the
+  182 gates of ``core_clk`` on a tree of their own, before any of the
+  project's tree scripts ran. Its 256 flops had no clock, so ``crossings``,
+  ``constrained``, ``equiv``, ``rtl`` and ``gatesim`` failed on them, and the
+  power-virus run on the final netlist failed, which stopped ``power`` and
+  ``ir``. The project's scan check found five chains without a known value
+  and the floorplan check five chains that mix clocks. The tree stage now
+  hangs such a gate on the leaf of the nearest gate of the same clock and
+  stops if one stays unclocked (commit e333a9c). On this run's placed
+  database the gate was hung on the leaf of ``g_buffer[0]``'s gate, 0.5 um
+  away; no layout has been made with it.
+- The die was 45,953 um2 (at most 45,350), because the floorplan sized the
+  core from the larger netlist. The core is now held at the freeze outline
+  (commit 9215411), which the netlist fills to 54.73%, and the committed
+  power sources match the floorplan again.
+- Hold at FF missed by 0.17 ps in both modes
+  (``u_picture.u_accumulate.step_3_q[1]`` to ``step_q[1]``).
+- Sign-off counts ``u_registers.u_core.response_level`` among the 453 port
+  registers of ``core_clk`` and finds it 91.3 ps from their mean at SS (at
+  most 47.05 ps). The project's port skew check, which finds 423 port
+  registers, passed with at most 17.1 ps. Why sign-off counts that register
+  was not found.
+- The grid stage's wire check failed again on nets that the router reopened
+  and the stage does not list.
+
+Setup passed in both modes at every corner (+2.2 ps at SS in ``func``), as
+did DRC, LVS, routing, slew, capacitance, clock slew (32.9 ps), coverage
+(99.78% of lines, 99.33% of branches), the bench (16 of 16) and the mutant
+check (29 of 30 and 20 of 20). The run's figures were not kept in
+``runs/signoff.csv``, which holds those of ``closure_2_grid_eco``.

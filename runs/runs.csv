@@ -25,3 +25,5 @@ closure_2_grid_ndr,2026-12-27,9799c4a,"grid stage, 3 pairs, clock rules lifted o
 closure_2_grid_load,2026-12-27,9799c4a,"grid stage, 3 pairs, M6 load rule; ECO, final, sign-off (stopped in DRC)",not measured,not measured,-8.5,not run,0,6992,none,38,38.0,not measured,not measured,"742 nets rerouted (9 clock nets) with no marker after six passes; sign-off: hold -8.5 ps at SS on a scan path from a port register, port register spread 48.2 ps (at most 47.05), IR 7.92 mV (VDD) and 8.23 mV (VSS); see ir_hot_spots.rst"
 closure_2_grid,2026-12-27,d4b4a95,"grid stage, 3 pairs, M6 load rule, clock wires kept; ECO, final, sign-off (stopped in the IR check)",not measured,not measured,-8.5,not run,0,6364,none,37,38.0,not measured,not measured,"723 nets rerouted, no clock net, with no marker after six passes; sign-off found the same two misses as closure_2_grid_load (hold -8.5 ps at SS, port register spread 48.2 ps); see ir_hot_spots.rst"
 closure_2_grid_eco,2026-12-27,993ed3a,"ECO with the named slower cells, final, sign-off on the grid of closure_2_grid",1.0,0.0,2.8,not run,0,not run,none,not run,not run,not measured,not measured,"SIGNOFF PASS (28 checks); setup +1.0 ps at SS, hold +2.8 ps at FF, sign-off port register spread 42.1 ps; IR 7.94 mV (VDD) and 8.23 mV (VSS), from 10.20 and 10.48; see ir_hot_spots.rst"
+closure_3_start,2026-12-27,75da240,"changed RTL through placement with repair (stopped)",-263.8,-0.3,not run,not run,not run,not run,not measured,not run,not run,not measured,76059,"csr_ack missed setup: the core reset pin's bound less the port's 2 ns output delay left a required time of -118 ps; stopped in the tree stage and started again with the path bounded by one reg_clk period; see port_faults.rst"
+closure_3,2026-12-27,bdbcbe5,"every stage from an empty build folder, changed RTL; sign-off (failed)",2.2,0.0,-0.2,0,0,23550,"6,889 at the tree, 253 at global route",63,40.7,not measured,94830,"SIGNOFF FAIL: one clock gate left unclocked by the tree builder (256 flops), die 45,953 um2 from the floorplan sized on the larger netlist, hold -0.17 ps at FF, response_level 91.3 ps from the port register mean; grid stage 749 nets with no marker; see port_faults.rst"
