@@ -62,7 +62,23 @@ standard-cell area.
 
 ## Targets and results
 
-The latest sign-off run is `closure_2_grid_eco`, and its verdict is SIGNOFF PASS
+The current RTL is not signed off. Its one layout, run `closure_3` (every
+stage from an empty build folder at commits bdbcbe5 to ad61eda,
+`runs/port_faults.rst`), routed with no marker and met setup in both modes
+at every corner (+2.2 ps at SS), but sign-off failed: the tree builder left
+one clock gate of the unpacker without a clock, so its 256 flops had none,
+which failed the structure, crossings, constrained, equivalence, RTL and
+gate-level checks and stopped the power-virus run that power and IR need;
+the die had grown to 45,953 um2 because the floorplan sized the core from
+the larger netlist; hold missed by 0.17 ps at FF; and sign-off found
+`u_registers.u_core.response_level` 91.3 ps from the mean of the port
+registers. The tree stage now hangs a gate left without a clock and stops
+if one stays so (commit e333a9c), and the core is held at the freeze
+outline (commit 9215411). No layout has been made with these two changes.
+
+The table below gives the last signed-off layout, of the RTL before the
+changes (commit 3fb156b and earlier). The latest sign-off run of that RTL is
+`closure_2_grid_eco`, and its verdict is SIGNOFF PASS
 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record do not
 apply).
 Its clock tree and routing are those of `closure_2` (flow inputs of commit
@@ -83,7 +99,7 @@ passed and the recorded figures compared (`runs/release_1_0.rst`), and
 builds the layout with the straps, on which neither the `--release` run
 nor `make handoff` has run yet.
 
-| Target (the specification's) | Limit | Measured (run `closure_2_grid_eco`) | Status |
+| Target (the specification's) | Limit | Measured (run `closure_2_grid_eco`, RTL before the changes) | Status |
 |---|---|---|---|
 | Clock | 941 ps (1.0625 GHz) | 941 ps | |
 | Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +1.0 ps at SS in func (+112.1 ps at TT, +154.6 ps at FF); +729.5 ps in shift (SRAM paths on the kit's typical-only SRAM view at 0.7 V and 25 C, an estimate) | met |
@@ -109,10 +125,29 @@ nor `make handoff` has run yet.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors: a `pta_reorder` compare and the unpacker reset value, both proved equivalent by `make mutant-proofs`) | met |
 | Coverage | 90% of lines and branches | 99.78% and 99.33% | met |
 
+On the current sources, sign-off's checks that need no layout pass, as run
+in `closure_3` and in CI:
+
+| Target (the specification's) | Limit | Measured (current sources) | Status |
+|---|---|---|---|
+| Bench runs | all pass | 16 of 16 bench items | met |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (survivor: a `pta_reorder` compare, proved equivalent by `make mutant-proofs`) | met |
+| Coverage | 90% of lines and branches | 99.78% and 99.33% | met |
+| Descriptor rate, beat rate | one every 3 cycles, one per cycle | 3.000 and 1.000 cycles | met |
+| Flow-state loop, E to model write-back | 6 and 10 cycles | 5 and 10 cycles (`make latency`) | met |
+| Checks at 12 lanes | lanes x 1.0625 Gpixel/s | 11.3 pixels a cycle over seven full-size 8-bit 4:2:2 packets of one line, 12 a cycle over a long segment | met |
+| Cells | 100,000 at most at synthesis | 76,032 at synthesis, 94,830 placed in `closure_3` | met |
+| Utilization at floorplan | 54%, upright 3:2 | 54.73% on the freeze outline, 170.64 x 254.88 um | met |
+
 ## Status
 
 Closed since the first sign-off, each by a run recorded in `runs/`:
 
+- Five faults at the ports (register access across a core reset, picture
+  state after a host write, the pixel rate at 12 lanes, the event queue
+  under overload, a gap fill with a new SSRC), mended in the RTL, each with
+  a bench case that failed before (`runs/port_faults.rst`). Their layout is
+  open, below.
 - Setup at SS. The first sign-off missed by 94 ps on SRAM write data. Each
   SRAM's clock buffer now stands at its pin, the power grid leaves M3 and M4
   pin access free, and global routing reserves M2 and M3 for pin access;
@@ -157,41 +192,57 @@ Closed since the first sign-off, each by a run recorded in `runs/`:
 
 Open:
 
-- Hold buffers: 14,419 at the clock tree and 890 more at global route
-  (14,310 and 111 in `closure_1`). Most SRAMs are still clocked after their
+- The current RTL is not signed off (see Targets and results). The next
+  run is `make signoff` from the tree stage on, with the two fixes of
+  commits e333a9c and 9215411; the 0.17 ps hold miss and the port register
+  spread that sign-off finds at `response_level` may need the ECO stage's
+  named cell lists, which stand empty. Why sign-off counts
+  `response_level` among the port registers (453 against the project's 423)
+  was not found.
+- The ECO stage's named cells of runs `closure_2` and `closure_2_grid`
+  (`PTA_ECO_FASTER_CLOCK_CELLS = port_clock_1 port_clock_1_trunk`,
+  `PTA_ECO_SLOWER_CELLS = port_clock_7` and the port register
+  `evt_tdata[9]`) and the grid stage's freed net (`PTA_GRID_FREED_NETS =
+  _016218_`) belong to the layout of commit 3fb156b and are set in
+  `flow/config.mk` at that commit; the current flow leaves the lists empty.
+- 8-bit 4:2:2 at 13 and 15 lanes runs at 12 and 14 pixels a cycle, because
+  a step takes whole pixel groups. Under an event overload each
+  EVENTS_DROPPED report costs one event beyond the excess (90 dropped
+  where 75 are in excess in the `events` run's overload case).
+- The `resets` run's last phase was written for a mutant of the register
+  core's load condition that it no longer catches, since the front end now
+  waits for the core to leave reset; that mutant is not in the current
+  draw, and whether it can be seen at the ports is not settled.
+- Hold buffers: 14,419 at the clock tree and 890 more at global route in
+  `closure_2` (14,310 and 111 in `closure_1`; 6,889 and 253 in
+  `closure_3`). Most SRAMs are still clocked after their
   launch flops (`runs/hold_buffers.rst`, measured on `closure_1`); launch
   flops at the macro pins were not tried.
-- Thin margins: setup +1.0 ps at SS, hold +2.8 ps at FF (sign-off's port
-  skew is now 42.1 ps against its 47 ps).
+- Thin margins in `closure_2_grid_eco`: setup +1.0 ps at SS, hold +2.8 ps
+  at FF, both estimates where SRAM paths rest on the typical-only SRAM view
+  (sign-off's port skew 42.1 ps against its 47 ps).
 - The port register taps aim on placement estimates with the flow's own
   measure (late arrival at the slow corner), which differs from the check's
   (midpoint of early and late at each corner) by up to 11 ps on the trunks,
-  and one trunk needed the ECO's swap, named in `flow/config.mk`
-  (`PTA_ECO_FASTER_CLOCK_CELLS`) from this run's check: a new tree needs
-  the list read again.
+  and one trunk of `closure_2` needed the ECO's swap, named from that
+  run's check: a new tree needs the list read again.
 - The ECO stage's own timing reads a SPEF written before it renames the nets
   that share a cell's name, so on those 16 trunk nets its figures were wrong
   (hold -26.7 ps where sign-off found +1.7 ps); sign-off judged the result.
 - The ECO stage cannot route: a detailed route after buffering reopened the
   whole design (a million markers, 41 GB), so it swaps threshold voltages
   only (`runs/eco.rst`).
-- The grid stage's wire check fails: `make grid-wires` finds 6 signal nets
+- The grid stage's wire check fails (in `closure_2_grid_eco` and again in
+  `closure_3`): `make grid-wires` finds signal nets (6 in the first)
   whose wires the stage changed but does not list (the router reopened
   them while it cleared its markers), so `make signoff` ends with that own
   check failed although sign-off passes; `make grid-wires-bad` fails on the
   net left off, as it must (`runs/ir_hot_spots.rst`).
 - Release 1.0 and the hand-off views are of the layout without the grid
-  stage's straps (run `closure_2_eco`). On the current layout (run
+  stage's straps (run `closure_2_eco`), of the RTL before the changes. On the current layout (run
   `closure_2_grid_eco`) neither `signoff run signoff/pta_slice.toml
   --release` nor `make handoff` has run, so `handoff/` and
   `doc/integration.rst` still give that layout's grid and drop figures.
-- The cells that the ECO stage slows for sign-off's misses after the grid
-  stage (`PTA_ECO_SLOWER_CELLS`: the event port trunk `port_clock_7` and
-  the port register `evt_tdata[9]`) were named from one sign-off run, like
-  `PTA_ECO_FASTER_CLOCK_CELLS`: a new tree or route needs both lists read
-  again. The cause of the misses, the added straps' capacitance on the
-  clock wires under and beside them, is inferred and was not measured net
-  by net (`runs/ir_hot_spots.rst`).
 - The grid stage's M6 load limit (0.75 of the free tracks) rests on one
   stopped run, whose markers stood over the SRAM where the routed design
   had about 35 wires per core pitch; the bins it leaves out were set by
@@ -236,15 +287,19 @@ stages included, checks that the committed power sources match the floorplan, ru
 extracted parasitics) and then the project's own checks on the routed design
 (scan shift, four-state reset, SLVT share, floorplan and scan targets, port
 register spread and its bad input, and the grid stage's wire check and its
-bad input). From an empty build folder on 15 cores (stages on 8 threads) it
-took about 3 h 45 min with the grid stage adding no straps: synthesis to
+bad input). Run `closure_3` made every stage of the current flow from an
+empty build folder in one go on 15 cores, stages on 12 threads (the
+default, `NUM_CORES`), in 2 h 41 min: synthesis to placement 25 min, the
+tree 17 min, global routing 12 min, detailed routing 63 min at a peak of
+41 GB, the grid stage 20 min at 39 GB, the ECO and final stages 9 min, and
+sign-off 20 min with the project's own checks beside it. Before, on 8
+threads, a rebuild took about 3 h 45 min with the grid stage adding no
+straps: synthesis to
 the clock tree 39 min, global routing 23 min, detailed routing 1 h 56 min
 at a peak of 37 GB, fill and the grid stage's pass-through 1 min, the ECO
 stage 3 min, the final stage 9 min and sign-off 28 min, with CI running
 beside it. The grid stage with its straps takes 37 min on 14 threads at a
-peak of 38 GB (`runs/ir_hot_spots.rst`), so the whole rebuild takes about
-4 h 20 min; no run has yet made every stage of the current flow from an
-empty build folder in one go. Add `SIGNOFF_ARGS=--record` after a change that moves the main
+peak of 38 GB (`runs/ir_hot_spots.rst`). Add `SIGNOFF_ARGS=--record` after a change that moves the main
 figures, and commit `runs/signoff.csv`. Make `build/` a link to a folder with
 room for the flow (about 10 GB) before you start.
 
