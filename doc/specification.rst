@@ -587,8 +587,9 @@ utilization, counted as standard cells with taps, plus macros, over the
 core, on the scan netlist at floorplan. It is upright because every macro
 column holds two 84 um macros and the west edge carries the 290 MAC pins.
 The macros take 12,640 um2 (eight of 16.72 x 84 um and two of 16.72 x 42
-um). The core size follows from the scan netlist at floorplan, and the
-README gives the figures of the frozen design.
+um). The core was sized from the scan netlist of the frozen design, 170.64
+x 254.88 um, and is held there, so a netlist that grows after the freeze
+raises the utilization instead of the die area.
 
 Macros
 ~~~~~~
