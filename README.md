@@ -75,6 +75,8 @@ the larger netlist; hold missed by 0.17 ps at FF; and sign-off found
 registers. The tree stage now hangs a gate left without a clock and stops
 if one stays so (commit e333a9c), and the core is held at the freeze
 outline (commit 9215411). No layout has been made with these two changes.
+Each miss of `closure_3` stands in `signoff/pending` with its figure and
+cause, the project's own checks under keys without a colon.
 
 The table below gives the last signed-off layout, of the RTL before the
 changes (commit 3fb156b and earlier). The latest sign-off run of that RTL is
