@@ -79,20 +79,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 puts "Port skew: [dict size $clock_pin_of] flops"
 
 # Find the port registers
-# Resets are asynchronous and the scan ports are timed in shift only, so neither has a budget that counts from
-# the mean arrival, and their registers are left out.
+# Resets are asynchronous, and scan_en and scan_mode are held by case analysis in the functional mode, so none of
+# them has a budget that counts from the mean arrival, and their registers are left out. The scan data ports are
+# timed in the functional mode too, so the first and last flop of each chain count.
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {![string match *_rst_n [get_full_name $port]] && ![string match scan_* [get_full_name $port]]} {
+  if {![string match *_rst_n [get_full_name $port]] && [get_full_name $port] ni {scan_en scan_mode}} {
     lappend inputs $port
   }
 }
-set outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend outputs $port
-  }
-}
+set outputs [all_outputs]
 if {[llength $inputs] == 0 || [llength $outputs] == 0} {
   fail "found [llength $inputs] input and [llength $outputs] output ports"
 }

@@ -18,8 +18,10 @@
 # corner), since the late registers are those at the end of long clock wires, whose vias the estimates leave
 # out. Early registers are left alone, since delaying them would also delay the other flops on their leaves.
 #
-# The registers are found as the project's port skew check finds them (inputs other than resets and scan, and
-# outputs other than scan), written again here so that the check stays independent of the flow.
+# The registers are found as the project's port skew check finds them (inputs other than resets, scan_en and
+# scan_mode, and every output), written again here so that the check stays independent of the flow. The scan data
+# ports count: the constraints time them in the functional mode too, so the first and last flop of each chain are
+# port registers there, and in run closure_3 the last flop of chain 12 sat 91 ps after the mean at the slow corner.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,16 +44,11 @@ proc pta_port_register_pins {} {
   }
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![string match *_rst_n [get_full_name $port]] && ![string match scan_* [get_full_name $port]]} {
+    if {![string match *_rst_n [get_full_name $port]] && [get_full_name $port] ni {scan_en scan_mode}} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set found {}
   foreach pin [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled] {
     set name [get_full_name [$pin instance]]
