@@ -53,6 +53,45 @@ proc grid_net_boxes {net layer_name} {
   return $boxes
 }
 
+# Return a routed net's wire as text, for telling whether the router changed it: each opcode with its point, via or
+# layer, and the non-default rule's opcode left out, since the stage lifts rules for the reroute and puts them back
+# (as the project's grid wires comparison reads wires). An unrouted net gives an empty string.
+set ::grid_decoder [odb::dbWireDecoder]
+proc grid_wire_text {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set decoder $::grid_decoder
+  $decoder begin $wire
+  set parts {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $::odb::dbWireDecoder_RULE} {
+      continue
+    }
+    set part $opcode
+    if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_JUNCTION]} {
+      lappend part [$decoder getPoint]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lappend part [$decoder getPoint_ext]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      lappend part [[$decoder getVia] getName]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend part [[$decoder getTechVia] getName]
+    }
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE \
+                      $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT $::odb::dbWireDecoder_RECT]} {
+      lappend part [[$decoder getLayer] getName]
+    }
+    lappend parts $part
+  }
+  return [join $parts ";"]
+}
+
 # Return the block via that pdngen placed where a strap of the lower layer crosses one of the upper layer,
 # for the given crossing size in database units
 proc grid_crossing_via {net lower upper width height} {
@@ -436,6 +475,15 @@ foreach net [$block getNets] {
   }
 }
 puts "Grid: non-default rules lifted from [llength $lifted] nets that keep their wires"
+
+# Note the wires of the nets that keep them, so that the nets the router reopens while it clears its markers can
+# be listed with the rerouted ones
+set kept_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![info exists rerouted_name([$net getName])]} {
+    dict set kept_wires [$net getName] [grid_wire_text $net]
+  }
+}
 set_propagated_clock [all_clocks]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_grid_drc.rpt -output_maze $::env(RESULTS_DIR)/grid_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1]
@@ -454,6 +502,25 @@ if {$violations > 0} {
   error "Grid: the router left $violations violations"
 }
 puts "Grid: [llength $rerouted] nets rerouted with no violation"
+
+# List the nets that the router reopened beside the rerouted ones
+set reopened {}
+dict for {net_name text} $kept_wires {
+  if {[grid_wire_text [$block findNet $net_name]] ne $text} {
+    lappend reopened $net_name
+  }
+}
+set listing [open $::env(REPORTS_DIR)/5_3_grid_rerouted.txt a]
+foreach net_name $reopened {
+  puts $listing $net_name
+}
+close $listing
+set listing [open $::env(REPORTS_DIR)/5_3_grid_reopened.txt w]
+foreach net_name $reopened {
+  puts $listing $net_name
+}
+close $listing
+puts "Grid: [llength $reopened] more nets reopened by the router, listed with the rerouted ones"
 foreach pair $lifted {
   lassign $pair net rule
   $net setNonDefaultRule $rule
