@@ -10,6 +10,11 @@ load_design 5_3_grid.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Rename the nets as the extraction session did, so that the SPEF annotates every net
+# In runs closure_2 to closure_4 the SPEF was written before the renames, so the renamed trunk nets had no
+# parasitics in the ECO's timing, which read hold up to 28 ps worse than sign-off did.
+source [file join [file dirname [info script]] eco_rename.tcl]
+
 # Read the routed wires for both corners
 # The kit has one set of extraction rules, which serves the slow and the fast corner alike, and the slack it
 # gives equalled sign-off's to the tenth of a picosecond.
@@ -27,44 +32,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-# Give each port the net of its own name
-# A netlist joins a net named after a port to that port, and the scan port buffers were added with the port
-# moved onto a new net, so the two names are swapped. Connectivity and wires stay as they are.
-set renamed 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getName] eq $name} {
-    continue
-  }
-  set inner [$block findNet $name]
-  set port_net_name [$net getName]
-  if {$inner ne "NULL"} {
-    $inner rename "${port_net_name}_inner"
-  }
-  $net rename $name
-  incr renamed
-}
-puts "ECO: $renamed port nets renamed after their ports"
-
-# Give each net that shares its name with a cell a name of its own
-# A Verilog netlist cannot declare a cell and a net of one name, and sign-off's power and IR read the netlist:
-# the tree stage named each port register trunk's buffers and nets alike (flow/port_clock.tcl).
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} {
-    continue
-  }
-  set new_name "${name}_net"
-  while {[$block findNet $new_name] ne "NULL"} {
-    append new_name _
-  }
-  $net rename $new_name
-  incr renamed
-}
-puts "ECO: $renamed nets renamed apart from the cells of their names"
 
 # Swap a cell to the next faster threshold voltage
 # The kit's RVT, LVT and SLVT cells of one function and size share their layout, so a swap needs no new
@@ -116,49 +83,12 @@ proc eco_path_cells {path_delay slack_max} {
   return $cells
 }
 
-# Speed up the cells of failing setup paths, and take back the swaps that hold repair's margin cannot spare
-# Flops and hold buffers keep their threshold voltage.
+# Cells named from a sign-off run of this layout go first, and the rounds below leave them as named
 set ::eco_blocked [dict create]
-set hold_margin $::env(PTA_ECO_HOLD_MARGIN)
-for {set round 1} {$round <= 6} {incr round} {
-  set count 0
-  dict for {name inst} [eco_path_cells max 0] {
-    incr count [eco_faster $inst]
-  }
-  set restored 0
-  dict for {name inst} [eco_path_cells min $hold_margin] {
-    if {[dict exists $::eco_first $name]} {
-      replace_cell $inst [dict get $::eco_first $name]
-      dict unset ::eco_first $name
-      dict set ::eco_blocked $name 1
-      incr restored
-    }
-  }
-  puts [format "ECO round %d: %d cells swapped for setup, %d taken back for hold, setup %.1f ps, hold %.1f ps" \
-    $round $count $restored [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  if {$count == 0 && $restored == 0} {
-    break
-  }
-}
-puts "ECO: [dict size $::eco_first] cells on a faster threshold voltage for setup"
+set ::eco_named [dict create]
 
-# Speed up the drivers of pins over their slew limit
-set slew_file $::env(REPORTS_DIR)/5_4_eco_slew.rpt
-report_check_types -max_slew -violators > $slew_file
-set slew_swapped 0
-set channel [open $slew_file]
-foreach line [split [read $channel] "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
-    incr slew_swapped [eco_faster [$driver instance]]
-  }
-}
-close $channel
-puts "ECO: $slew_swapped drivers of slew violators swapped to a faster threshold voltage"
-
-# Speed up the clock cells that the project's port skew check names
+# Speed up the clock cells named in PTA_ECO_FASTER_CLOCK_CELLS, from the project's port skew check or from
+# sign-off's hold misses at an SRAM, whose clock comes late against its launch flops
 # The tree stage aims each late group of port registers at the mean on placement estimates; on the routed design
 # of run closure_2 the check found the event queue's read pointer 0.7 ps over its 30 ps at SS (0.5 at TT and FF),
 # on the trunk port_clock_1. Its two buffers one threshold voltage faster take it to 22.7, 22.9 and 25.2 ps on the
@@ -170,14 +100,13 @@ foreach name $::env(PTA_ECO_FASTER_CLOCK_CELLS) {
     error "ECO: no cell $name to speed up"
   }
   incr clock_swapped [eco_faster $inst]
+  dict set ::eco_blocked [get_full_name $inst] 1
+  dict set ::eco_named [get_full_name $inst] 1
 }
-puts [format "ECO: %d clock cells of port register trunks on a faster threshold voltage, setup %.1f ps, hold %.1f ps" \
+puts [format "ECO: %d named clock cells on a faster threshold voltage, setup %.1f ps, hold %.1f ps" \
   $clock_swapped [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# Slow down the cells of failing hold paths where setup can spare it
-# Hold repair at global route leaves its margin on estimated wires; where the extracted design still misses hold,
-# the cells of the path (flops and hold buffers left out) go to the next slower threshold voltage, one at a
-# time, and a swap that takes setup below zero, or below where it stood, is taken back.
+# Swap a cell to the next slower threshold voltage, keeping its first master as eco_faster does
 proc eco_slower {inst} {
   set name [get_full_name $inst]
   set master [get_property $inst ref_name]
@@ -195,6 +124,76 @@ proc eco_slower {inst} {
   }
   return ""
 }
+
+# Slow down the cells that sign-off names on misses that the rounds below leave alone
+# The rounds leave flops, clock cells and hold buffers out. With the
+# grid stage's straps, sign-off found the event port registers 48.2 ps early against the port delays' reference
+# register (at most 47.05 ps), and one scan path from an event port register to a model register's scan input
+# 8.5 ps short of hold at SS (1.9 ps at TT): the launching flop and one hold buffer, already on the slowest
+# threshold voltage. The cells named in PTA_ECO_SLOWER_CELLS go one threshold voltage slower, ahead of the setup
+# rounds, which then speed up other cells of any setup path that the named swaps break; a cell that is not found
+# stops the stage, and so does one with no slower threshold voltage.
+set slower_swapped 0
+foreach name $::env(PTA_ECO_SLOWER_CELLS) {
+  set inst [get_cells -quiet $name]
+  if {[llength $inst] != 1} {
+    error "ECO: no single cell $name to slow down"
+  }
+  if {[eco_slower $inst] eq ""} {
+    error "ECO: $name has no slower threshold voltage"
+  }
+  dict set ::eco_blocked [get_full_name $inst] 1
+  dict set ::eco_named [get_full_name $inst] 1
+  incr slower_swapped
+}
+puts [format "ECO: %d named cells on a slower threshold voltage, setup %.1f ps, hold %.1f ps" \
+  $slower_swapped [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Speed up the cells of failing setup paths, and take back the swaps that hold repair's margin cannot spare
+# Flops and hold buffers keep their threshold voltage.
+set hold_margin $::env(PTA_ECO_HOLD_MARGIN)
+for {set round 1} {$round <= 6} {incr round} {
+  set count 0
+  dict for {name inst} [eco_path_cells max 0] {
+    incr count [eco_faster $inst]
+  }
+  set restored 0
+  dict for {name inst} [eco_path_cells min $hold_margin] {
+    if {[dict exists $::eco_first $name] && ![dict exists $::eco_named $name]} {
+      replace_cell $inst [dict get $::eco_first $name]
+      dict unset ::eco_first $name
+      dict set ::eco_blocked $name 1
+      incr restored
+    }
+  }
+  puts [format "ECO round %d: %d cells swapped for setup, %d taken back for hold, setup %.1f ps, hold %.1f ps" \
+    $round $count $restored [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {$count == 0 && $restored == 0} {
+    break
+  }
+}
+puts "ECO: [expr {[dict size $::eco_first] - [dict size $::eco_named]}] cells on a faster threshold voltage for setup"
+
+# Speed up the drivers of pins over their slew limit
+set slew_file $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+report_check_types -max_slew -violators > $slew_file
+set slew_swapped 0
+set channel [open $slew_file]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+    incr slew_swapped [eco_faster [$driver instance]]
+  }
+}
+close $channel
+puts "ECO: $slew_swapped drivers of slew violators swapped to a faster threshold voltage"
+
+# Slow down the cells of failing hold paths where setup can spare it
+# Hold repair at global route leaves its margin on estimated wires; where the extracted design still misses hold,
+# the cells of the path (flops and hold buffers left out) go to the next slower threshold voltage, one at a
+# time, and a swap that takes setup below zero, or below where it stood, is taken back.
 set hold_target $::env(PTA_ECO_HOLD_TARGET)
 set hold_swapped 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -220,30 +219,6 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts "ECO: $hold_swapped cells on a slower threshold voltage for hold"
-
-# Slow down the cells that sign-off names on misses that the rounds above leave alone
-# The rounds leave flops, clock cells and hold buffers out, and misread hold on the renamed trunk nets. With the
-# grid stage's straps, sign-off found the event port registers 48.2 ps early against the port delays' reference
-# register (at most 47.05 ps), and one scan path from an event port register to a model register's scan input
-# 8.5 ps short of hold at SS (1.9 ps at TT): the launching flop and one hold buffer, already on the slowest
-# threshold voltage. The cells named in PTA_ECO_SLOWER_CELLS go one threshold voltage slower; a swap that takes
-# setup below zero stops the stage, and a cell that is not found stops it too.
-set slower_swapped 0
-foreach name $::env(PTA_ECO_SLOWER_CELLS) {
-  set inst [get_cells -quiet $name]
-  if {[llength $inst] != 1} {
-    error "ECO: no single cell $name to slow down"
-  }
-  if {[eco_slower $inst] eq ""} {
-    error "ECO: $name has no slower threshold voltage"
-  }
-  if {[sta::worst_slack_cmd max] < 0} {
-    error [format "ECO: slowing %s takes setup to %.1f ps" $name [expr {[sta::worst_slack_cmd max] * 1e12}]]
-  }
-  incr slower_swapped
-}
-puts [format "ECO: %d named cells on a slower threshold voltage, setup %.1f ps, hold %.1f ps" \
-  $slower_swapped [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # Check that nothing moved and no cell came or went
 set changed 0
