@@ -634,8 +634,10 @@ Ports                                      Edge                             Budg
 clocks, resets, ``scan_*``                 south, between columns           none (asynchronous or ``shift`` only)
 =========================================  ===============================  =====================
 
-Port delays count from the mean clock arrival at the port registers. Every
-port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. The budget
+Port delays count from the mean clock arrival at the port registers. The
+constraints give ``scan_in`` and ``scan_out`` the tester's delays in the
+functional mode too, so the first and last flop of each scan chain count
+among the port registers there. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. The budget
 inside the block is the period less the port delay and 30 ps of
 uncertainty: 941 - 376 - 30 = 535 ps for the MAC inputs, 941 - 423 - 30 =
 488 ps for ``rx_tready``, 941 - 471 - 30 = 440 ps for the event stream,

@@ -127,8 +127,8 @@ Sign-off found these misses, each recorded here and none waived:
 - Sign-off counts ``u_registers.u_core.response_level`` among the 453 port
   registers of ``core_clk`` and finds it 91.3 ps from their mean at SS (at
   most 47.05 ps). The project's port skew check, which finds 423 port
-  registers, passed with at most 17.1 ps. Why sign-off counts that register
-  was not found.
+  registers, passed with at most 17.1 ps. The cause is given under run
+  closure_4 below.
 - The grid stage's wire check failed again on nets that the router reopened
   and the stage does not list.
 
@@ -137,3 +137,103 @@ did DRC, LVS, routing, slew, capacitance, clock slew (32.9 ps), coverage
 (99.78% of lines, 99.33% of branches), the bench (16 of 16) and the mutant
 check (29 of 30 and 20 of 20). The run's figures were not kept in
 ``runs/signoff.csv``, which holds those of ``closure_2_grid_eco``.
+
+Layout of the changed RTL (runs closure_4 and closure_4_eco)
+------------------------------------------------------------
+
+Run closure_4 laid the changed RTL out again from the floorplan on, on 12
+threads, with the synthesized netlist of closure_3 and these flow changes:
+
+- the tree stage hangs a clock gate that ``clock_tree_synthesis`` left
+  unclocked (commit e333a9c); in closure_4 no gate was left so ("0 of 185
+  hung again");
+- the core is held at the freeze outline (commit 9215411);
+- the first and last flop of each scan chain count as port registers in
+  the functional mode (commit 91541cd). The constraints time ``scan_in``
+  and ``scan_out`` in that mode too. Sign-off counted 453 ``core_clk`` port
+  registers in closure_3, while the project's check and the tree stage's
+  port register taps found 423, because they left out the scan ports;
+  ``response_level`` is the last flop of chain 12. The check and the taps
+  now find 453 and 83 port registers, as sign-off does;
+- the grid stage lists the nets that the router reopens beside the ones it
+  reroutes (commit 177ba0d).
+
+=============================  ======================================================
+Stage                          Result
+=============================  ======================================================
+Placement with repair          setup +1.0 ps on estimates
+Clock tree with repair         port register taps: 77 of 453 late by over 8 ps,
+                               -35.5 to +19.3 ps of the mean after them; setup
+                               -2.7 ps, hold -88.6 ps; 15,946 hold buffers
+Global route                   no overflow; setup +0.3 ps, hold -9.3 ps on
+                               estimates; 1,327 more hold buffers; 13 min
+Detailed route                 23,680, 3,231, 2,314, 82, 0 markers; 55 min, 40.6 GB
+Grid stage                     249 strap segments, 9,791 vias, 827 nets rerouted and
+                               14 reopened by the router, listed; markers 6,889, 375,
+                               73, 44, 44, 0; 16 min, 38.5 GB
+ECO stage                      379 cells faster, 35 slower; setup +0.8 ps, hold
+                               -19.0 ps on its own extraction
+Floorplan to final             2 h 0 min
+Sign-off                       SIGNOFF FAIL on hold alone; 27 checks passed
+=============================  ======================================================
+
+The tree stage's hold repair stopped at -88.6 ps: its worst endpoint, the
+scan input of ``u_lookup.access_capture``, stayed at -138.0 ps for 8,000
+iterations, and the repair ended on its iteration limit. Closure_3 needed
+6,889 hold buffers there and closure_4 15,946; why the gated trees came
+earlier against the register tree in this run was not looked into. Global
+route's repair took hold to -9.3 ps.
+
+Sign-off missed hold on 13 endpoints at FF, in both modes, 11 of them write
+data pins of the sequence state SRAM (down to -9.9 ps at ``wd_in[92]``):
+the SRAM's clock comes 117 ps after its launch flops' clock at FF, 94 ps of
+it on the wire from the register tree to the SRAM's clock buffer, and the
+SRAM's typical-only view asks 50 ps of hold at every corner. At SS, one scan
+input missed by 2.2 ps. Setup passed at every corner (+0.81 ps at SS), as
+did every other check. The port register spread was 32.1 ps by sign-off's
+measure (at most 47.05) and 25.3 ps by the project's (at most 30), and the
+grid wires comparison passed. Every pending row of closure_3 but hold was
+cleared.
+
+The ECO stage then ran again on closure_4's routed design (run
+closure_4_eco, commit aaff1c4), with cells named from that sign-off. What-if
+timing on the final database, with one corner in each session, reproduced
+sign-off's -9.87 ps (FF), -2.15 ps and +0.81 ps (SS), and chose:
+
+- the SRAM's clock buffer one threshold voltage faster: +6 ps of hold at FF,
+  -14 ps of setup at SS on ``wd_in[94]``; the register tree buffer above it
+  for the last 3 ps;
+- eleven launch flops one threshold voltage slower. A slower flop whose
+  output is also on a tight setup path was left alone
+  (``stage4_cmax_violations[5]`` cost 14 ps of setup at SS).
+
+The named swaps now come before the ECO's setup rounds, which took back the
+setup they cost, and the extraction session applies the ECO's net renames
+before it writes the SPEF, so the renamed trunk nets keep their parasitics
+in the ECO's own timing, which had read hold at -19.0 ps where sign-off
+found -9.9 ps.
+
+=============================  ======================================================
+Stage                          Result
+=============================  ======================================================
+ECO stage                      2 clock cells faster and 11 flops slower by name;
+                               429 cells faster for setup, 1 slower for hold;
+                               setup +0.7 ps, hold 0.0 ps on its own extraction
+Sign-off                       SIGNOFF PASS, 28 checks passed
+=============================  ======================================================
+
+Sign-off of closure_4_eco: setup +0.69 ps at SS (+105.4 ps at TT, +153.5 ps
+at FF), hold +0.004 ps at FF on ``wd_in[119]`` of the sequence state SRAM
+(+5.9 ps at SS, +7.5 ps at TT), both in both modes; clock pin slew 36.8 ps at
+TT; port register spread 32.0, 21.8 and 16.6 ps at SS, TT and FF (at most
+47.05); IR drop 1.67% on VDD (11.7 mV, at the port register trunk
+``port_clock_1_trunk``) and 1.45% on VSS, 2.08% and 1.81% at 1.25 times the
+power (``make ir-report``); 144.5 mW over the power-virus window; die
+45,349.6 um2; bench 16 of 16, gate-level 24 of 24, mutants 29 of 30 and 20
+of 20, coverage 99.78% of lines and 99.33% of branches. The project's own
+checks passed: scan (16 chains, longest 888), reset, SLVT share (8.2%),
+floorplan, port skew (25.3, 18.2 and 15.6 ps), grid wires (840 changed nets,
+all listed), and each one's bad input failed. The hold margin of 0.004 ps at
+FF rests on the SRAM's typical-only view and on no margin for flat timing at
+the chip top.
+

@@ -27,3 +27,5 @@ closure_2_grid,2026-12-27,d4b4a95,"grid stage, 3 pairs, M6 load rule, clock wire
 closure_2_grid_eco,2026-12-27,993ed3a,"ECO with the named slower cells, final, sign-off on the grid of closure_2_grid",1.0,0.0,2.8,not run,0,not run,none,not run,not run,not measured,not measured,"SIGNOFF PASS (28 checks); setup +1.0 ps at SS, hold +2.8 ps at FF, sign-off port register spread 42.1 ps; IR 7.94 mV (VDD) and 8.23 mV (VSS), from 10.20 and 10.48; see ir_hot_spots.rst"
 closure_3_start,2026-12-27,75da240,"changed RTL through placement with repair (stopped)",-263.8,-0.3,not run,not run,not run,not run,not measured,not run,not run,not measured,76059,"csr_ack missed setup: the core reset pin's bound less the port's 2 ns output delay left a required time of -118 ps; stopped in the tree stage and started again with the path bounded by one reg_clk period; see port_faults.rst"
 closure_3,2026-12-27,bdbcbe5,"every stage from an empty build folder, changed RTL; sign-off (failed)",2.2,0.0,-0.2,0,0,23550,"6,889 at the tree, 253 at global route",63,40.7,not measured,94830,"SIGNOFF FAIL: one clock gate left unclocked by the tree builder (256 flops), die 45,953 um2 from the floorplan sized on the larger netlist, hold -0.17 ps at FF, response_level 91.3 ps from the port register mean; grid stage 749 nets with no marker; see port_faults.rst"
+closure_4,2026-12-27,177ba0d,"floorplan to sign-off, changed RTL, closure_3's netlist (failed on hold)",0.8,0.0,-9.9,0,0,23680,"15,946 at the tree, 1,327 at global route",55,40.6,13078.7,96262,"SIGNOFF FAIL on hold alone: 13 endpoints at FF, 11 of them write data of the sequence state SRAM (-9.9 ps at worst), and one scan input at SS (-2.2 ps); every other miss of closure_3 cleared; floorplan to final in 2 h 0 min; see port_faults.rst"
+closure_4_eco,2026-12-27,aaff1c4,"ECO and final stages again on closure_4's routed design, cells named from its sign-off; sign-off",0.7,0.0,0.004,0,0,not run,"as closure_4",not run,not run,13078.7,96262,"SIGNOFF PASS, 28 checks: 2 clock cells faster and 11 launch flops slower by name, 429 cells faster and 1 slower by the ECO's rounds; see port_faults.rst"

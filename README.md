@@ -10,21 +10,19 @@ is one flat block on ASAP7 at 1.0625 GHz (941 ps) with ten SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the signal wires of the routed design of run `closure_1`
-(flow inputs of commit 0d564c9, `runs/closure_1.rst`): the four reorder
-macros in the two west columns, the picture state and flow table way 1 in
-column 3, and the flow state and way 0 on the east edge. Run `closure_2`
-kept that placement and rebuilt the clock tree and the routing. The routed
-design, the clock tree and the global route congestion of run
-`closure_2_eco` (ECO at commit 153fe36; the pictures' titles say
-`closure_2`) are in `doc/` (`routed.png`, `clock.png`, `congestion.png`).
-Sign-off's IR map of each rail is in `doc/ir_VDD.png` and `doc/ir_VSS.png`
-for run `closure_2_grid_eco`, whose grid stage added M6 straps over the
-eastern SRAM columns, and in `doc/ir_VDD_before.png` and
-`doc/ir_VSS_before.png` for the same layout without them (run
-`closure_2_rebuild_2`, equal to `closure_2_eco`), on one colour scale.
-`doc/placed.png` and `doc/layout.png` are of run `closure_1` (`make
-pictures` draws them).
+The picture shows the signal wires of the routed design of run
+`closure_4_eco` (flow inputs of commit 177ba0d, ECO at commit aaff1c4,
+`runs/port_faults.rst`): the four reorder macros in the two west columns,
+the picture state and flow table way 1 in column 3, and the flow state and
+way 0 on the east edge. The same run's placed design, routed design, clock
+tree and global route congestion are in `doc/` (`placed.png`, `routed.png`,
+`clock.png`, `congestion.png`; the placed and global route views are of the
+stages of run `closure_4`, which the ECO left as they were), and sign-off's
+IR map of each rail in `doc/ir_VDD.png` and `doc/ir_VSS.png`.
+`doc/ir_VDD_before.png` and `doc/ir_VSS_before.png` are of run
+`closure_2_rebuild_2`, the layout of the RTL before the changes without the
+grid stage's M6 straps (`runs/ir_hot_spots.rst`). `make pictures` draws
+them.
 
 ## RTL freeze
 
@@ -62,84 +60,54 @@ standard-cell area.
 
 ## Targets and results
 
-The current RTL is not signed off. Its one layout, run `closure_3` (every
-stage from an empty build folder at commits bdbcbe5 to ad61eda,
-`runs/port_faults.rst`), routed with no marker and met setup in both modes
-at every corner (+2.2 ps at SS), but sign-off failed: the tree builder left
-one clock gate of the unpacker without a clock, so its 256 flops had none,
-which failed the structure, crossings, constrained, equivalence, RTL and
-gate-level checks and stopped the power-virus run that power and IR need;
-the die had grown to 45,953 um2 because the floorplan sized the core from
-the larger netlist; hold missed by 0.17 ps at FF; and sign-off found
-`u_registers.u_core.response_level` 91.3 ps from the mean of the port
-registers. The tree stage now hangs a gate left without a clock and stops
-if one stays so (commit e333a9c), and the core is held at the freeze
-outline (commit 9215411). No layout has been made with these two changes.
-Each miss of `closure_3` stands in `signoff/pending` with its figure and
-cause, the project's own checks under keys without a colon.
+The current RTL is signed off. Run `closure_4` laid it out from the
+floorplan on (flow inputs of commit 177ba0d, on the synthesized netlist of
+run `closure_3`), and sign-off failed on hold alone: 13 endpoints at FF, 11
+of them write data pins of the sequence state SRAM (-9.9 ps at worst), and
+one scan input at SS (-2.2 ps). The ECO and final stages then ran again on
+its routed design with the cells named from that sign-off (commit aaff1c4),
+and sign-off and the project's own checks ran as `make signoff` runs them.
+The result, run `closure_4_eco`, is SIGNOFF PASS (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record do not apply), and every own
+check passes. `runs/signoff.csv` holds its figures, `runs/port_faults.rst`
+its stages, and `signoff/pending` is empty. Its margins are thin: hold
++0.004 ps at FF on `wd_in[119]` of the sequence state SRAM and setup
++0.69 ps at SS on a path from an SRAM, both resting on the SRAMs'
+typical-only timing views.
 
-The table below gives the last signed-off layout, of the RTL before the
-changes (commit 3fb156b and earlier). The latest sign-off run of that RTL is
-`closure_2_grid_eco`, and its verdict is SIGNOFF PASS
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record do not
-apply).
-Its clock tree and routing are those of `closure_2` (flow inputs of commit
-a27302e on the placement of run `closure_1`, `runs/closure_2.rst`), rebuilt
-from an empty build folder in run `closure_2_rebuild_2`; the grid stage
-(commit d4b4a95) then added M6 straps over the eastern SRAM columns and
-rerouted the 723 signal nets in their way, and the ECO and final stages
-ran at commit 993ed3a, where `make signoff SIGNOFF_ARGS=--record` ran
-sign-off and the project's own checks (`runs/ir_hot_spots.rst`).
-`runs/signoff.csv` holds the run's figures. The IR hot spots at the east
-SRAM column are cleared with timing closed.
+The RTL before the changes (commit 3fb156b and earlier) was signed off as
+run `closure_2_grid_eco`. Release 1.0 is that RTL's layout of run
+`closure_2_eco`, without the grid stage's straps, with the repository at
+commit 0bee46f (`runs/release_1_0.rst`), and `make handoff` built the views
+in `handoff/` from it. Neither `signoff run signoff/pta_slice.toml
+--release` nor `make handoff` has run on the current layout.
 
-Release 1.0 is the layout of run `closure_2_eco`, without the added
-straps, with the repository at commit 0bee46f: `signoff run
-signoff/pta_slice.toml --release` gave SIGNOFF PASS on it, 29 checks
-passed and the recorded figures compared (`runs/release_1_0.rst`), and
-`make handoff` built the views in `handoff/` from it. The current flow
-builds the layout with the straps, on which neither the `--release` run
-nor `make handoff` has run yet.
-
-| Target (the specification's) | Limit | Measured (run `closure_2_grid_eco`, RTL before the changes) | Status |
+| Target (the specification's) | Limit | Measured (run `closure_4_eco`) | Status |
 |---|---|---|---|
 | Clock | 941 ps (1.0625 GHz) | 941 ps | |
-| Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +1.0 ps at SS in func (+112.1 ps at TT, +154.6 ps at FF); +729.5 ps in shift (SRAM paths on the kit's typical-only SRAM view at 0.7 V and 25 C, an estimate) | met |
-| Hold slack, routed, extracted, both modes | 0 | +2.8 ps at FF in both modes, +12.7 ps at SS, +14.2 ps at TT (SRAM paths on the typical-only SRAM view, an estimate) | met |
+| Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +0.69 ps at SS in func, from an SRAM's read data (on the kit's typical-only SRAM view at 0.7 V and 25 C, an estimate); +105.4 ps at TT, +153.5 ps at FF; +794.2 ps in shift | met |
+| Hold slack, routed, extracted, both modes | 0 | +0.004 ps at FF in both modes (an SRAM write data pin, on the typical-only SRAM view, an estimate), +5.9 ps at SS, +7.5 ps at TT | met |
 | Router markers, DRC (kit deck), LVS (traced to pins) | none, clean | no marker; DRC and LVS clean (the kit has no LVS deck; sign-off traces the cells' pins) | met |
-| Clock pin slew at TT | 60 ps | 36.5 ps at worst | met |
-| Slew at SS | Liberty's 320 ps | no pin over | met |
+| Clock pin slew at TT | 60 ps | 36.8 ps at worst | met |
+| Slew at SS | Liberty's 320 ps | no pin over (300.5 ps at worst) | met |
 | Port buffers | every switching port | every port buffered | met |
-| Port registers against their mean arrival | 30 ps (project's check); sign-off's bar 47 ps | 21.4 ps at SS, 22.0 ps at TT, 24.6 ps at FF by the project's check; 42.1 ps by sign-off's (47.0 ps before the grid stage) | met |
-| Static IR drop at the power-virus power | 2.4% per rail | 1.18% (8.23 mV, the worse rail; 1.50% and 10.48 mV before the grid stage's straps) | met |
-| Static IR drop at 1.25 times that power | 3% per rail | 1.42% (VDD), 1.47% (VSS) (`make ir-report`, by linear scaling) | met |
-| Power, power-virus window | | 143.3 mW: SRAMs 112.9 mW (Liberty views, an estimate), clock 10.1, sequential 8.9, combinational 11.4, leakage 1.4 mW | |
+| Port registers against their mean arrival | 30 ps (project's check); sign-off's bar 47 ps | 25.3 ps at SS, 18.2 ps at TT, 15.6 ps at FF by the project's check; 32.0 ps by sign-off's; 453 `core_clk` and 83 `reg_clk` port registers by both | met |
+| Static IR drop at the power-virus power | 2.4% per rail | 1.67% (11.7 mV) on VDD, at a port register clock trunk; 1.45% (10.1 mV) on VSS | met |
+| Static IR drop at 1.25 times that power | 3% per rail | 2.08% (VDD), 1.81% (VSS) (`make ir-report`, by linear scaling) | met |
+| Power, power-virus window | | 144.5 mW at TT (the SRAMs by their Liberty views, an estimate) | |
 | Die area (the outline at the RTL freeze) | 45,350 um2 | 45,349.6 um2 (174.96 x 259.20 um) | met |
 | Descriptor rate | one every 3 cycles | 3.000 cycles per descriptor | met |
 | Beat rate | one per cycle | 1.000 cycles per beat | met |
 | Flow-state loop, E to model write-back | 6 and 10 cycles | 5 and 10 cycles, worst of every descriptor of every run (`make latency`) | met |
-| Cells | 100,000 at most at synthesis | 74,013 at synthesis, 92,354 placed | met |
-| SLVT share | 32% of cells | 8.3% routed (project's check) | met |
-| Utilization at floorplan | 54%, upright 3:2 | 54.16%, core 170.64 x 254.88 um | met |
-| Scan | 16 chains of at most 1,000 flops | 16 chains, longest 877, all shift (project's check) | met |
+| Checks at 12 lanes | lanes x 1.0625 Gpixel/s | 11.3 pixels a cycle over seven full-size 8-bit 4:2:2 packets of one line, 12 a cycle over a long segment | met |
+| Cells | 100,000 at most at synthesis | 76,032 at synthesis, 96,262 routed | met |
+| SLVT share | 32% of cells | 8.2% routed (project's check) | met |
+| Utilization at floorplan | 54%, upright 3:2 | 54.72% on the freeze outline, core 170.64 x 254.88 um | met |
+| Scan | 16 chains of at most 1,000 flops | 16 chains, longest 888, all shift (project's check) | met |
 | Four-state reset | no unknown control output | none (project's check, synthesized and routed netlists) | met |
 | Bench runs, gate-level runs | all pass | 16 of 16 bench items; 24 of 24 gate-level items | met |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors: a `pta_reorder` compare and the unpacker reset value, both proved equivalent by `make mutant-proofs`) | met |
-| Coverage | 90% of lines and branches | 99.78% and 99.33% | met |
-
-On the current sources, sign-off's checks that need no layout pass, as run
-in `closure_3` and in CI:
-
-| Target (the specification's) | Limit | Measured (current sources) | Status |
-|---|---|---|---|
-| Bench runs | all pass | 16 of 16 bench items | met |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (survivor: a `pta_reorder` compare, proved equivalent by `make mutant-proofs`) | met |
 | Coverage | 90% of lines and branches | 99.78% and 99.33% | met |
-| Descriptor rate, beat rate | one every 3 cycles, one per cycle | 3.000 and 1.000 cycles | met |
-| Flow-state loop, E to model write-back | 6 and 10 cycles | 5 and 10 cycles (`make latency`) | met |
-| Checks at 12 lanes | lanes x 1.0625 Gpixel/s | 11.3 pixels a cycle over seven full-size 8-bit 4:2:2 packets of one line, 12 a cycle over a long segment | met |
-| Cells | 100,000 at most at synthesis | 76,032 at synthesis, 94,830 placed in `closure_3` | met |
-| Utilization at floorplan | 54%, upright 3:2 | 54.73% on the freeze outline, 170.64 x 254.88 um | met |
 
 ## Status
 
@@ -148,65 +116,82 @@ Closed since the first sign-off, each by a run recorded in `runs/`:
 - Five faults at the ports (register access across a core reset, picture
   state after a host write, the pixel rate at 12 lanes, the event queue
   under overload, a gap fill with a new SSRC), mended in the RTL, each with
-  a bench case that failed before (`runs/port_faults.rst`). Their layout is
-  open, below.
+  a bench case that failed before, laid out and signed off in run
+  `closure_4_eco` (`runs/port_faults.rst`).
+- A clock gate left without a clock by the tree builder (run `closure_3`,
+  256 flops): the tree stage hangs such a gate on the leaf of the nearest
+  gate of its clock, and stops if one stays unclocked (`flow/cts_repair.tcl`).
+- The port registers that sign-off counts: the first and last flop of each
+  scan chain are port registers in the functional mode, and the project's
+  check and the tree stage's taps now count them (453 `core_clk` port
+  registers, as sign-off finds).
+- Hold at the sequence state SRAM: the ECO stage speeds up the SRAM's clock
+  buffers and slows eleven launch flops, named from the sign-off of run
+  `closure_4`, and its setup rounds take back the setup that this costs.
+  The ECO's extraction now carries its net renames, so its own timing reads
+  the renamed trunk nets with their parasitics.
+- The grid stage's wire check: the stage lists the nets that the router
+  reopens beside the ones it reroutes (840 changed nets in `closure_4`, all
+  listed), and `make grid-wires` passes.
 - Setup at SS. The first sign-off missed by 94 ps on SRAM write data. Each
   SRAM's clock buffer now stands at its pin, the power grid leaves M3 and M4
   pin access free, and global routing reserves M2 and M3 for pin access;
   threshold voltage swaps in the ECO stage close the last picoseconds
-  (+0.4 ps at SS in `closure_2_eco`, +1.0 ps in `closure_2_grid_eco`, a
-  thin margin).
+  (+0.69 ps at SS in `closure_4_eco`, a thin margin).
 - Router markers. Stacked SRAMs have a 2.16 um channel, and the floorplan
   check fails without one (`macro_stack_gaps`, seen to fail on the damaged
   floorplan of `make flow-floorplan-check-bad`).
-- Clock pin slew at TT: 36.4 ps at worst (91.3 ps in `closure_1`). The tree
+- Clock pin slew at TT: 36.8 ps at worst (91.3 ps in `closure_1`). The tree
   builder's macro avoidance had moved branch points of the gated trees up to
   120 um from their flops; the tree is now built without it, and
   `flow/clock_leaves.tcl` moves far leaf buffers to their flops.
-- Port register spread: 22.7, 22.9 and 25.2 ps at SS, TT and FF by the
-  project's check (70.1, 52.1 and 43.3 ps in `closure_1`), 47.0 ps by
-  sign-off's (53.7). `flow/port_clock.tcl` gives the late groups of port
-  registers trunks from higher in the tree, and the ECO stage speeds up the
-  one trunk that routing left 0.7 ps over (`runs/closure_2.rst`).
-- Detailed routing takes 1 h 39 min at a peak of 39 GB on 8 threads, against
-  2 h 53 min and about 40 GB at the first sign-off; the grid takes 14% of M5
-  and M6 tracks (`make grid-tracks`).
+- Port register spread: 25.3, 18.2 and 15.6 ps at SS, TT and FF by the
+  project's check (70.1, 52.1 and 43.3 ps in `closure_1`), 32.0 ps by
+  sign-off's. `flow/port_clock.tcl` gives the late groups of port registers
+  trunks from higher in the tree (`runs/closure_2.rst`).
 - Data slew at SS, port buffers on the scan ports, and the scan port nets'
   names (ECO stage).
 - The fixed latencies have testbench probes on every descriptor of every run
   in CI, each seen to fail on a delayed copy of the design.
 - The power-virus run mixes all six pixel formats, and sign-off judges power
   and IR over its window (`runs/power_virus.rst`).
-- IR hot spots. Both rails peaked at the east SRAM column (timing state,
-  sequence state, way 0: 10.20 mV on VDD, 10.48 mV on VSS), where M8 carries
-  the SRAM current sideways from the last bump column. The grid stage
-  (`flow/grid.tcl`) adds three M6 pairs between the core pairs over the two
-  eastern columns, leaves them out where M6 signal wiring is too dense or a
-  clock wire is in the way, and reroutes the 723 signal nets in their way
-  with no router marker; the ECO stage then slows two cells that sign-off
-  named (`PTA_ECO_SLOWER_CELLS`). Sign-off's worst drop is now 7.94 mV (VDD)
-  and 8.23 mV (VSS), with the SRAMs no higher than the logic, and timing
-  closed (`runs/ir_hot_spots.rst`, maps before and after in `doc/`).
-  Spreading clock buffers was not tried.
-- Hand-off views: `make handoff` built every view from the signed-off layout
-  of run `closure_2_eco`, and each view's check passed; the small views are
-  in `handoff/` and the integration notes in `doc/integration.rst`.
+- IR hot spots at the east SRAM column. The grid stage (`flow/grid.tcl`)
+  adds three M6 pairs between the core pairs over the two eastern columns,
+  leaves them out where M6 signal wiring is too dense or a clock wire is in
+  the way, and reroutes the signal nets in their way with no router marker
+  (`runs/ir_hot_spots.rst`, maps before and after of the RTL before the
+  changes in `doc/`). Spreading clock buffers was not tried.
 
 Open:
 
-- The current RTL is not signed off (see Targets and results). The next
-  run is `make signoff` from the tree stage on, with the two fixes of
-  commits e333a9c and 9215411; the 0.17 ps hold miss and the port register
-  spread that sign-off finds at `response_level` may need the ECO stage's
-  named cell lists, which stand empty. Why sign-off counts
-  `response_level` among the port registers (453 against the project's 423)
-  was not found.
-- The ECO stage's named cells of runs `closure_2` and `closure_2_grid`
-  (`PTA_ECO_FASTER_CLOCK_CELLS = port_clock_1 port_clock_1_trunk`,
-  `PTA_ECO_SLOWER_CELLS = port_clock_7` and the port register
-  `evt_tdata[9]`) and the grid stage's freed net (`PTA_GRID_FREED_NETS =
-  _016218_`) belong to the layout of commit 3fb156b and are set in
-  `flow/config.mk` at that commit; the current flow leaves the lists empty.
+- Thin margins in `closure_4_eco`: hold +0.004 ps at FF and setup +0.69 ps
+  at SS, both on SRAM paths that rest on the typical-only SRAM view, and no
+  margin is left for flat timing at the chip top, which was 4 to 6 ps worse
+  than a block alone on this kit.
+- Release 1.0 and the hand-off views in `handoff/` and
+  `doc/integration.rst` are of the RTL before the changes (run
+  `closure_2_eco`). Neither `signoff run signoff/pta_slice.toml --release`
+  nor `make handoff` has run on the current layout.
+- The ECO stage's named cells (`PTA_ECO_FASTER_CLOCK_CELLS`,
+  `PTA_ECO_SLOWER_CELLS` in `flow/config.mk`) name cells of the tree and
+  repair of run `closure_4`: a new tree or hold repair needs them read again
+  from its sign-off. The lists of runs `closure_2` and `closure_2_grid`
+  (`port_clock_1 port_clock_1_trunk`, `port_clock_7`, `evt_tdata[9]`) and
+  the grid stage's freed net (`PTA_GRID_FREED_NETS = _016218_`) belong to
+  the layout of commit 3fb156b and are set in `flow/config.mk` at that
+  commit.
+- The tree stage's hold repair stopped at -88.6 ps in `closure_4`, its worst
+  endpoint (the scan input of `u_lookup.access_capture`) stuck at -138.0 ps
+  until the repair's iteration limit; global route's repair took it to
+  -9.3 ps. The run needed 15,946 hold buffers at the tree and 1,327 at
+  global route (6,889 and 253 in `closure_3`, 14,419 and 890 in
+  `closure_2`); why the gated trees came earlier against the register tree
+  in `closure_4` was not looked into. Most SRAMs are clocked after their
+  launch flops (`runs/hold_buffers.rst`, measured on `closure_1`).
+- The worst IR drop on VDD (11.7 mV) stands at two port register clock
+  trunk buffers placed at one spot beside their tap's driver
+  (`port_clock_1_trunk`, `port_clock_2_trunk`); elsewhere the drop is
+  under about 8 mV. Spreading them was not tried.
 - 8-bit 4:2:2 at 13 and 15 lanes runs at 12 and 14 pixels a cycle, because
   a step takes whole pixel groups. Under an event overload each
   EVENTS_DROPPED report costs one event beyond the excess (90 dropped
@@ -215,36 +200,12 @@ Open:
   core's load condition that it no longer catches, since the front end now
   waits for the core to leave reset; that mutant is not in the current
   draw, and whether it can be seen at the ports is not settled.
-- Hold buffers: 14,419 at the clock tree and 890 more at global route in
-  `closure_2` (14,310 and 111 in `closure_1`; 6,889 and 253 in
-  `closure_3`). Most SRAMs are still clocked after their
-  launch flops (`runs/hold_buffers.rst`, measured on `closure_1`); launch
-  flops at the macro pins were not tried.
-- Thin margins in `closure_2_grid_eco`: setup +1.0 ps at SS, hold +2.8 ps
-  at FF, both estimates where SRAM paths rest on the typical-only SRAM view
-  (sign-off's port skew 42.1 ps against its 47 ps).
 - The port register taps aim on placement estimates with the flow's own
   measure (late arrival at the slow corner), which differs from the check's
-  (midpoint of early and late at each corner) by up to 11 ps on the trunks,
-  and one trunk of `closure_2` needed the ECO's swap, named from that
-  run's check: a new tree needs the list read again.
-- The ECO stage's own timing reads a SPEF written before it renames the nets
-  that share a cell's name, so on those 16 trunk nets its figures were wrong
-  (hold -26.7 ps where sign-off found +1.7 ps); sign-off judged the result.
+  (midpoint of early and late at each corner) by up to 11 ps on the trunks.
 - The ECO stage cannot route: a detailed route after buffering reopened the
   whole design (a million markers, 41 GB), so it swaps threshold voltages
   only (`runs/eco.rst`).
-- The grid stage's wire check fails (in `closure_2_grid_eco` and again in
-  `closure_3`): `make grid-wires` finds signal nets (6 in the first)
-  whose wires the stage changed but does not list (the router reopened
-  them while it cleared its markers), so `make signoff` ends with that own
-  check failed although sign-off passes; `make grid-wires-bad` fails on the
-  net left off, as it must (`runs/ir_hot_spots.rst`).
-- Release 1.0 and the hand-off views are of the layout without the grid
-  stage's straps (run `closure_2_eco`), of the RTL before the changes. On the current layout (run
-  `closure_2_grid_eco`) neither `signoff run signoff/pta_slice.toml
-  --release` nor `make handoff` has run, so `handoff/` and
-  `doc/integration.rst` still give that layout's grid and drop figures.
 - The grid stage's M6 load limit (0.75 of the free tracks) rests on one
   stopped run, whose markers stood over the SRAM where the routed design
   had about 35 wires per core pitch; the bins it leaves out were set by
@@ -295,14 +256,12 @@ empty build folder in one go on 15 cores, stages on 12 threads (the
 default, `NUM_CORES`), in 2 h 41 min: synthesis to placement 25 min, the
 tree 17 min, global routing 12 min, detailed routing 63 min at a peak of
 41 GB, the grid stage 20 min at 39 GB, the ECO and final stages 9 min, and
-sign-off 20 min with the project's own checks beside it. Before, on 8
-threads, a rebuild took about 3 h 45 min with the grid stage adding no
-straps: synthesis to
-the clock tree 39 min, global routing 23 min, detailed routing 1 h 56 min
-at a peak of 37 GB, fill and the grid stage's pass-through 1 min, the ECO
-stage 3 min, the final stage 9 min and sign-off 28 min, with CI running
-beside it. The grid stage with its straps takes 37 min on 14 threads at a
-peak of 38 GB (`runs/ir_hot_spots.rst`). Add `SIGNOFF_ARGS=--record` after a change that moves the main
+sign-off 20 min with the project's own checks beside it. Run `closure_4`
+took 2 h 0 min from the floorplan to the final stage (placement 10 min, the
+tree 14 min, global routing 13 min, detailed routing 55 min at 40.6 GB, the
+grid stage 20 min at 38.5 GB, the ECO and final stages 7 min), and sign-off
+16 min; a rerun of the ECO and final stages and sign-off took 35 min.
+Add `SIGNOFF_ARGS=--record` after a change that moves the main
 figures, and commit `runs/signoff.csv`. Make `build/` a link to a folder with
 room for the flow (about 10 GB) before you start.
 
