@@ -44,6 +44,7 @@ help:
 	@echo "make grid-wires    the signal nets whose wires the grid stage changed, against its list (grid-wires-bad: its bad input)"
 	@echo "make sources       write the bump array's power sources from the floorplan"
 	@echo "make signoff       every result to GDS, the whole sign-off run and the project's own checks"
+	@echo "make eco-whatif    timing of threshold voltage swaps on the routed design, one corner and mode a run (WHATIF_CORNER, WHATIF_MODE, WHATIF_CANDIDATES)"
 	@echo "make ir-report     static IR drop by unit and region from sign-off's tables, at 1x and 1.25x (ir-report-bad: its bad input)"
 	@echo "make pictures      layout pictures of the placed, routed, clock and congestion views and the IR map of each rail"
 	@echo "make handoff       every hand-off view of the routed design into build/handoff, small ones into handoff/"

@@ -93,3 +93,26 @@ grid-wires-bad:
 	    { echo "Grid wires: the comparison failed, but not on the net left off"; cat $(GRID_WIRES_OUT)/grid_wires_bad.log; exit 1; }; \
 	  echo "Grid wires: the comparison failed on the net left off the list, as it must"; \
 	fi
+
+# What-if timing of threshold voltage swaps, one corner (WHATIF_CORNER = SS or FF) and mode (WHATIF_MODE) a run,
+# on the final database by default; WHATIF_BASE and WHATIF_CANDIDATES are pairs of cell and master
+WHATIF_CORNER ?= FF
+WHATIF_MODE ?= func
+WHATIF_DB ?= $(FLOW_RESULTS)/6_final.odb
+WHATIF_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+WHATIF_BASE ?=
+WHATIF_CANDIDATES ?=
+WHATIF_TAG_SS = WC
+WHATIF_TAG_TT = TC
+WHATIF_TAG_FF = BC
+
+.PHONY: eco-whatif
+eco-whatif:
+	$(call reports-need,$(WHATIF_DB) $(WHATIF_SPEF),What-if)
+	@test -n "$(WHATIF_TAG_$(WHATIF_CORNER))" || { echo "What-if: WHATIF_CORNER is SS, TT or FF"; exit 1; }
+	@mkdir -p $(REPORTS_OUT)
+	WHATIF_LIBS="$(call reports-flow-value,$(WHATIF_TAG_$(WHATIF_CORNER))_NLDM_LIB_FILES) $(call reports-flow-value,ADDITIONAL_LIBS)" \
+	  WHATIF_DB=$(WHATIF_DB) WHATIF_SPEF=$(WHATIF_SPEF) PTA_MODE=$(WHATIF_MODE) \
+	  WHATIF_BASE='$(WHATIF_BASE)' WHATIF_CANDIDATES='$(WHATIF_CANDIDATES)' \
+	  $(REPORTS_OPENROAD) $(PTA_ROOT)/flow/eco_whatif.tcl \
+	  $(call reports-log,$(REPORTS_OUT)/whatif_$(WHATIF_MODE)_$(WHATIF_CORNER).log)

@@ -197,7 +197,8 @@ cleared.
 
 The ECO stage then ran again on closure_4's routed design (run
 closure_4_eco, commit aaff1c4), with cells named from that sign-off. What-if
-timing on the final database, with one corner in each session, reproduced
+timing on the final database, with one corner in each session
+(``flow/eco_whatif.tcl``, since written as ``make eco-whatif``), reproduced
 sign-off's -9.87 ps (FF), -2.15 ps and +0.81 ps (SS), and chose:
 
 - the SRAM's clock buffer one threshold voltage faster: +6 ps of hold at FF,
@@ -236,4 +237,8 @@ floorplan, port skew (25.3, 18.2 and 15.6 ps), grid wires (840 changed nets,
 all listed), and each one's bad input failed. The hold margin of 0.004 ps at
 FF rests on the SRAM's typical-only view and on no margin for flat timing at
 the chip top.
+
+On closure_4_eco's final database ``make eco-whatif WHATIF_CORNER=FF``
+reads hold at +0.0039 ps, as sign-off did, and with the SRAM's clock buffer
+put back to its first threshold voltage it reads -5.95 ps at ``wd_in[119]``.
 

@@ -277,6 +277,7 @@ Other targets, which `make help` lists with the flow stages:
 | `make hold-report` | Hold buffers by endpoint class and SRAM clock arrivals against their flops (`HOLD_REPORT_STAGE`) |
 | `make rc-correlation` | Wire RC estimates against global route and extraction |
 | `make checks-port-skew`, `make checks-port-skew-bad` | Port registers against their mean arrival at SS, TT and FF, and the check failing on a delayed register |
+| `make eco-whatif` | Worst setup and hold of one corner and mode with threshold voltage swaps tried one at a time on the routed design (`WHATIF_CORNER`, `WHATIF_MODE`, `WHATIF_BASE`, `WHATIF_CANDIDATES`), for naming the ECO stage's cells |
 | `make ir-report`, `make ir-report-bad` | IR drop by unit and region from sign-off's tables, at the power-virus power and 1.25 times it, and the densest supply segments |
 | `make pictures` | Placed, routed, clock and congestion views and the IR map of each rail, about 1,200 pixels tall (`PICTURES_IR_TOP` fixes the top of the IR maps' scale, so that two runs' maps share it) |
 | `make handoff`, `make handoff-bad` | Hand-off views (LEF, GDS, Liberty at SS, TT and FF, netlists, SPEF, SDCs, scan description, supply) and their checks on bad inputs |
