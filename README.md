@@ -243,7 +243,7 @@ early checks, the project's placed-design checks and its netlist checks (scan
 shift, four-state reset, SLVT share) on the result, with each netlist check's
 bad input. It took 29 to 43 minutes on 15 cores in five runs, each with a
 detailed route or a sign-off run beside it (38 minutes at commit d4b4a95),
-and 17 minutes alone at commit 7b8a35e.
+and 16 minutes alone at commit f2259ae.
 
 `make signoff` rebuilds every result as far as the GDS, the grid and ECO
 stages included, checks that the committed power sources match the floorplan, runs
