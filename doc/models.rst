@@ -240,10 +240,10 @@ flow, a packet whose number is D or more above the expected number ends the
 hold like a restart (constant ``FAR_AHEAD_ENDS_HOLD``). The waiting packets
 are released in sequence order, the numbers skipped are counted, and then the
 packet itself is released. Every waiting number then lies within D of the
-expected number, so a fill is always in the late window and never moves
-``highest``. The model asserts this at every fill, and the finding run stops
-there with the message that a gap fill sets the highest number back. The
-alternative, in which the sequence check classifies every gap fill as late
+expected number, so a fill is always in the late window. The model has no
+SSRC, so a fill there never moves ``highest``. The model asserts this at
+every fill, and the finding run stops there with the message that a gap
+fill sets the highest number back. The alternative, in which the sequence check classifies every gap fill as late
 whatever its distance (which needs the hold table's expected number at R+1),
 was the change first modelled. The specification did not take it, and the
 model no longer contains it.

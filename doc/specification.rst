@@ -221,22 +221,17 @@ taken as signed. The restart distance ``D`` is 1,024.
 Condition                            Class              Action
 ===================================  =================  ======================================================================
 ``seen`` is 0                        restart            ``ssrc`` and ``highest`` take the packet's values, RESTART with the first-packet bit
-SSRC differs from ``ssrc``           restart            ``ssrc`` takes the packet's value, ``highest`` as below, ``ssrc_mismatch`` counts, SSRC_MISMATCH
+SSRC differs from ``ssrc``           restart            ``ssrc`` and ``highest`` take the packet's values, ``ssrc_mismatch`` counts, SSRC_MISMATCH
 ``d`` = 1                            next               ``highest`` takes the number
 2 <= ``d`` <= ``D``                  ahead              ``lost`` grows by ``d - 1``, ``highest`` takes the number, SEQUENCE_LOSS
 -(``D`` - 1) <= ``d`` <= 0           late               ``late`` counts, SEQUENCE_LATE
 any other ``d``                      restart            ``highest`` takes the number, RESTART
 ===================================  =================  ======================================================================
 
-The first row that matches applies. A packet in the late window never
-moves ``highest``, whatever its SSRC, because it can fill a held gap
-(Release rule). An SSRC change outside it sets ``highest`` to the packet's
-number. A restart never counts a loss, so a flow whose number was
-corrupted, or whose sender restarts outside the late window, recovers with
-the next packet. A sender that restarts with a new SSRC less than ``D``
-below ``highest`` is late until its numbers pass ``highest``. ``seen`` is
-set by every descriptor of the flow, and ``rtp_time`` takes the low 16
-bits of every descriptor's RTP timestamp.
+The first row that matches applies. A restart never counts a loss, so a
+flow whose sender restarts, or whose number was corrupted, recovers with
+the next packet. ``seen`` is set by every descriptor of the flow, and
+``rtp_time`` takes the low 16 bits of every descriptor's RTP timestamp.
 
 ST 2110-21 model
 ~~~~~~~~~~~~~~~~
@@ -380,8 +375,8 @@ held, number below                   Not unpacked, counted in ``LATE_DISCARDED``
 The rows of a held flow are taken in this order. Because a packet at least
 ``D`` above the expected number ends the hold, every waiting number lies
 within ``D`` of it, so a packet that fills the gap is always in the late
-window of the sequence check and never moves ``highest``, whatever its class
-or SSRC. A bad packet goes through classification and the hold like a good
+window of the sequence check, and moves ``highest`` only when it carries a
+new SSRC, which restarts the sequence at its number. A bad packet goes through classification and the hold like a good
 one: it waits in its slot when held and is freed, not unpacked, when it
 reaches the head of the release queue. A descriptor whose payload was
 dropped can fill a gap or end a hold, but never starts a hold and never

@@ -688,8 +688,7 @@ class Slice:
         elif parsed.ssrc != sequence["ssrc"]:
             sequence_class = CLASS_RESTART
             sequence["ssrc"] = parsed.ssrc
-            if not -(RESTART_DISTANCE - 1) <= distance <= 0:
-                sequence["highest"] = number
+            sequence["highest"] = number
             sequence["ssrc_mismatch"] = min(sequence["ssrc_mismatch"] + 1, 0xF)
             candidates.append((SSRC_MISMATCH, 0, parsed.ssrc, REPORTED_SSRC))
         elif distance == 1:

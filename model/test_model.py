@@ -236,7 +236,7 @@ def test_restart_ends_the_hold_but_the_expected_number_fills_it():
         send(chip, flow, number)
     send(chip, flow, 101, ssrc=flow.ssrc + 1)
     assert chip.holds == [] and unpacked(chip, flow) == [100, 101, 102]
-    assert model.SEQUENCE.unpack(chip.sequence[flow.index])["highest"] == 102
+    assert model.SEQUENCE.unpack(chip.sequence[flow.index])["highest"] == 101
     for number in (5_000, 5_002):
         send(chip, flow, number, ssrc=flow.ssrc + 1)
     send(chip, flow, 5_003, ssrc=flow.ssrc + 2)
@@ -244,7 +244,7 @@ def test_restart_ends_the_hold_but_the_expected_number_fills_it():
     assert chip.counters["HOLD_LOST"] == 1
 
 
-def test_fill_with_a_new_ssrc_keeps_highest():
+def test_fill_with_a_new_ssrc_restarts_at_its_number():
     flow = checked_flow()
     filler = checked_flow(2, check=0)
     chip = chip_with(flow, filler)
@@ -252,13 +252,28 @@ def test_fill_with_a_new_ssrc_keeps_highest():
         send(chip, flow, number)
     assert send(chip, flow, 101, ssrc=flow.ssrc + 1) == model.CLASS_RESTART
     sequence = model.SEQUENCE.unpack(chip.sequence[flow.index])
-    assert sequence["highest"] == 103 and sequence["ssrc"] == flow.ssrc + 1 and sequence["ssrc_mismatch"] == 1
-    assert send(chip, flow, 104, ssrc=flow.ssrc + 1) == model.CLASS_NEXT
-    assert chip.holds == [] and unpacked(chip, flow) == [100, 101, 102, 103, 104]
+    assert sequence["highest"] == 101 and sequence["ssrc"] == flow.ssrc + 1 and sequence["ssrc_mismatch"] == 1
+    assert unpacked(chip, flow) == [100, 101, 102, 103]
+    assert send(chip, flow, 104, ssrc=flow.ssrc + 1) == model.CLASS_AHEAD
+    assert len(chip.holds) == 1
     for number in range(8):
         send(chip, filler, 1_000 + number)
-    assert chip.counters["HOLD_LOST"] == 0 and kinds(chip, model.HOLD_LOSS) == []
+    assert chip.holds == [] and unpacked(chip, flow) == [100, 101, 102, 103, 104]
+    assert chip.counters["HOLD_LOST"] == 2 and kinds(chip, model.HOLD_LOSS) == [102 | (2 << 32)]
     assert kinds(chip, model.SSRC_MISMATCH) == [flow.ssrc + 1]
+
+
+def test_new_ssrc_below_highest_restarts():
+    flow = checked_flow()
+    chip = chip_with(flow)
+    for number in range(500, 510):
+        send(chip, flow, number)
+    assert send(chip, flow, 503, ssrc=flow.ssrc + 1) == model.CLASS_RESTART
+    for number in range(504, 513):
+        assert send(chip, flow, number, ssrc=flow.ssrc + 1) == model.CLASS_NEXT
+    sequence = model.SEQUENCE.unpack(chip.sequence[flow.index])
+    assert sequence["highest"] == 512 and sequence["late"] == 0 and chip.counters["LATE_DISCARDED"] == 0
+    assert unpacked(chip, flow) == list(range(500, 510)) + list(range(503, 513))
 
 
 def test_descriptor_of_no_flow_is_an_arrival():

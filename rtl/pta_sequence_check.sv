@@ -64,10 +64,8 @@ module pta_sequence_check
     end
   end
 
-  // keep the highest number in the late window
-  // A new SSRC in the late window leaves highest too, because the packet can fill a held gap, and lowering
-  // highest below the packets that the fill releases would count them as lost.
-  assign highest_next = (seen & distance_late) ? highest : sequence_number;
+  // keep the highest number when late
+  assign highest_next = class_late ? highest : sequence_number;
 
   // form the expected number
   // Each carry of the increment is formed directly from the bits below it, so that the carry never ripples.

@@ -41,9 +41,10 @@ the rest of a word with the next word's groups, which takes 12 lanes to
 11.3 pixels a cycle over full-size packets, and chains a packet only to a
 result still in flight (2a18938); the event queue writes an EVENTS_DROPPED
 report once two words are stored, so that only the excess over the host's
-rate and one event a report are lost, and the sequence check keeps
-`highest` for an SSRC change in the late window, so that a gap fill with a
-new SSRC counts nothing lost (7df1d02). The core reset's path to `csr_ack`
+rate and one event a report are lost (7df1d02). That commit also kept
+`highest` for an SSRC change in the late window. Every SSRC change again
+restarts the sequence at the packet's number, as RTP numbers each source on
+its own. The core reset's path to `csr_ack`
 has its own bound in the constraints (bdbcbe5). Synthesis of the current
 RTL gives 76,032 standard cells, 13,416 flops and 10,979.0 um2 of
 standard-cell area.
