@@ -328,17 +328,23 @@ Hold ending with bad packets waiting            HOLD_LOSS is queued after the PA
                                                 hold's events.
 Two counters of one descriptor flushing         Only one event leaves per descriptor, so the other counter keeps its value and
                                                 flushes at a later packet of the flow.
-Core reset during a register access             ``csr_ack`` is low while the core is in reset. The request waits
-                                                unacknowledged until the core leaves reset, and is then performed. If the core
-                                                had already performed it, it is performed a second time. A write or commit gives
-                                                the same result, because the staging register, the snapshot and the commit's
-                                                ``FLOW_WRITE_MASK`` are kept from before the reset. A read returns the value
-                                                after the reset. The reset meets a request if it asserts after the last rising
-                                                edge of ``reg_clk`` at which ``csr_req`` was low, and before one at which
-                                                ``csr_ack`` was high. A reset that asserts at such an edge may count either
-                                                way. A request that the reset does not meet is taken once the core is out of
-                                                reset. If you keep ``csr_req`` high after an acknowledge that the reset did not
-                                                meet, the access is not performed again, and ``csr_ack`` rises once the core is
-                                                out of reset, with ``csr_rdata`` unchanged.
+Core reset during a register access             ``csr_ack`` is low while the core is in reset. A request that the reset meets
+                                                waits unacknowledged until the core leaves reset, and is then performed. If the
+                                                core had already performed it, it is performed a second time. A write or commit
+                                                gives the same result, because the staging register, the snapshot and the
+                                                commit's ``FLOW_WRITE_MASK`` are kept from before the reset. A read returns the
+                                                value after the reset. The reset meets a request if it asserts after the last
+                                                rising edge of ``reg_clk`` at which ``csr_req`` was low, and before the edge
+                                                that launches ``csr_ack``, one ``reg_clk`` period before the edge at which you
+                                                capture it. It does not meet the request if it asserts after that capture edge.
+                                                Between the two edges ``csr_ack`` can fall inside the port's 2.0 ns output
+                                                delay, so a reset there may count either way for the acknowledge of a write.
+                                                For a read it counts as not meeting the request. A reset that asserts at one of
+                                                these edges may count either way. A request that the reset does not meet is
+                                                taken once the core is out of reset. If you keep ``csr_req`` high after an
+                                                acknowledge that the reset did not meet, the access is not performed again, and
+                                                ``csr_ack`` rises once the core is out of reset, with ``csr_rdata`` unchanged.
+                                                Either way, the request that you raise after lowering ``csr_req`` is performed
+                                                and acknowledged with its own result.
 Register port reset during an access            ``csr_ack`` falls at once. A write may or may not be performed, and is never torn.
 ==============================================  ===========================================================

@@ -55,13 +55,18 @@ whose output gates ``csr_ack`` as well. It asserts at once and releases two
 is low, the front end takes no new request and completes none, so a
 response that the core raised before the reset is never acknowledged. The
 request that the reset met stays raised, and the core performs it once it
-leaves reset. If the reset hid an acknowledge before it had been high at a
-rising edge of ``reg_clk``, and ``csr_req`` is still high, the front end
-withdraws the acknowledge and raises the request again. A commit takes
-``FLOW_WRITE_MASK`` from a copy that follows the register only while the
-core is idle and sees no request, so a commit performed again after a core
-reset uses the mask that was in force before it. Either reset alone
-therefore leaves the crossing in a state from which the next request
+leaves reset. If the reset gates an acknowledge before it has been high at
+a rising edge of ``reg_clk`` with the core out of reset, and ``csr_req`` is
+still high, the front end withdraws the acknowledge and raises the request
+again. An acknowledge that reached the pin may already have been captured,
+because ``csr_ack`` can fall inside the port's output delay, so only a write
+is raised again then, and a read keeps its acknowledge and ``csr_rdata``. A
+repeated request whose ``csr_req`` you lower completes without ``csr_ack``
+and leaves ``csr_rdata`` unchanged, and the next request waits for it. A
+commit takes ``FLOW_WRITE_MASK`` from a copy that follows the register only
+while the core is idle and sees no request, so a commit performed again
+after a core reset uses the mask that was in force before it. Either reset
+alone therefore leaves the crossing in a state from which the next request
 completes.
 
 =========================  ==========================================================================
@@ -93,8 +98,9 @@ Every pipeline is cleared in the one cycle in which the registered reset is
 low, so no pipeline depth adds to this. The first cycle in which
 ``rx_tready`` is high after ``core_rst_n`` rises is at most five
 ``core_clk`` cycles later, and the front end can take a new request at most
-five ``reg_clk`` cycles after it. The first register request is accepted at
-most four ``reg_clk`` cycles after ``reg_rst_n`` rises.
+five ``reg_clk`` cycles after it, or once a repeated request that you have
+lowered has completed. The first register request is accepted at most four
+``reg_clk`` cycles after ``reg_rst_n`` rises.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -25,8 +25,10 @@ module pta_register_front (
   logic ack_q;
   logic ack_last_q;
   logic ack_seen_q;
+  logic held_q;
   logic start;
   logic complete;
+  logic acknowledge;
   logic resend;
 
   // A new request waits until the core has dropped the previous response and is out of reset.
@@ -36,9 +38,15 @@ module pta_register_front (
   // from before the reset, so the response is one to a request performed after it.
   assign complete = request_level & response_level & core_sync_rst_n;
 
-  // An acknowledge that the core reset hid before the host sampled it is withdrawn, and the held request is sent
-  // again, because the reset may have undone the access.
-  assign resend = csr_req & ack_q & ~ack_seen_q & ~core_sync_rst_n;
+  // A host that lowers csr_req during a repeat had seen the first acknowledge, so the repeat completes without
+  // one and leaves csr_rdata alone, and the next request waits for it.
+  assign acknowledge = complete & held_q & csr_req;
+
+  // An acknowledge that the core reset may have hidden from the host is withdrawn, and the held request is sent
+  // again, because the reset may have undone the access. A read is sent again only if the reset gated its
+  // acknowledge from the edge that raised it. Once csr_ack has reached the pin, a host that captures it ahead of
+  // the next edge may already hold csr_rdata.
+  assign resend = csr_req & ack_q & ~ack_seen_q & ~core_sync_rst_n & (request_write | ~ack_last_q);
 
   // sequence the handshake
   always_ff @(posedge clk) begin
@@ -47,20 +55,28 @@ module pta_register_front (
       ack_q         <= 1'b0;
       ack_last_q    <= 1'b0;
       ack_seen_q    <= 1'b0;
+      held_q        <= 1'b0;
     end else begin
       if (start || resend) begin
         request_level <= 1'b1;
       end else if (complete) begin
         request_level <= 1'b0;
       end
-      if (complete) begin
+      if (acknowledge) begin
         ack_q <= 1'b1;
       end else if (!csr_req || resend) begin
         ack_q <= 1'b0;
       end
 
-      // The host samples csr_ack at the edge at which core_sync_rst_n samples the core reset, so an acknowledge
-      // held over one edge with the core out of reset has been seen.
+      // track the host's hold on the request
+      if (start || resend) begin
+        held_q <= 1'b1;
+      end else if (!csr_req) begin
+        held_q <= 1'b0;
+      end
+
+      // The host captures csr_ack no later than the edge at which core_sync_rst_n samples the core reset, so an
+      // acknowledge held over one edge with the core out of reset has been seen.
       ack_last_q <= ack_q;
       ack_seen_q <= ack_q & (ack_seen_q | (ack_last_q & core_sync_rst_n));
     end
@@ -77,7 +93,7 @@ module pta_register_front (
 
   // take the read data
   always_ff @(posedge clk) begin
-    if (complete && !request_write) begin
+    if (acknowledge && !request_write) begin
       csr_rdata <= response_data;
     end
   end
