@@ -432,24 +432,32 @@ last whole group, and the bytes of the part group enter the CRC only.
 
 A word of 8-bit 4:2:2 holds 16 pixels and one of 10-bit 4:2:2 holds 12.8,
 so 16 lanes keep up with a full beat. The unpacker issues at most one step
-a cycle, and a step takes at most one new word. A step fills the lanes with whole
-pixel groups of one segment, at most g = floor(``PIXEL_LANES`` / p) groups
-of p pixels. The groups of a word that do not fit the lanes are issued in
-the next step together with the groups of the segment's next word. Where g
-groups take less than a word (8-bit 4:2:2 below 16 lanes, 10-bit 4:2:2
-below 14 lanes), the lanes set the rate: a segment of n groups takes
-ceil(n / g) cycles if it starts at a word boundary, and at most one cycle
-more if it starts inside a word. Otherwise the words set the rate, and a
-segment takes one cycle for each word that holds bytes of it. A segment
-with no bytes takes one cycle. At 12 lanes a full-size packet of one
+a cycle, and a step takes at most one new word. A step fills the lanes with
+pixels of one segment, at most g = floor(``PIXEL_LANES`` / p) whole groups
+of p pixels. A step ends at the end of its word or of its
+segment, or earlier where the lanes are full, and the groups of a word that
+do not fit the lanes are issued in the next step together with the groups
+of the segment's next word. With an odd lane count a step that ends early
+also takes the first pixel of the next group in its last lane, and the next
+step starts at that group's second pixel. Lane 0 then takes the step's last
+pixel, which is a second pixel, so every pixel keeps its own chroma sample.
+Where a word holds more pixels than there are lanes (8-bit 4:2:2 below 16
+lanes, 10-bit 4:2:2 at 12 lanes), the lanes set the rate: a segment of m
+pixels in whole groups takes ceil(m / ``PIXEL_LANES``) cycles if it starts
+at a word boundary, and at most one cycle more if it starts inside a word.
+Otherwise the words set the rate, and a segment takes one cycle for each
+word that holds bytes of it. At 13 lanes a segment of 10-bit 4:2:2 can take
+one cycle more, because its last word and the bytes carried into it can
+hold 14 pixels. A segment with no bytes takes one cycle. A full-size packet of one
 segment (46 words) therefore takes 62 cycles in 8-bit 4:2:2 and 49 in
-10-bit 4:2:2. Over a long segment the lanes take these pixels a cycle:
+10-bit 4:2:2 at 12 lanes, and 57 and 46 at 13 lanes. Over a long segment
+the lanes take these pixels a cycle:
 
 ======  ==============  ========  ========  ========  ========  ========
 Format  Pixels a word   12 lanes  13 lanes  14 lanes  15 lanes  16 lanes
 ======  ==============  ========  ========  ========  ========  ========
-0       16              12        12        14        14        16
-1       12.8            12        12        12.8      12.8      12.8
+0       16              12        13        14        15        16
+1       12.8            12        12.8      12.8      12.8      12.8
 ======  ==============  ========  ========  ========  ========  ========
 
 Formats 2 to 5 hold at most 10.7 pixels a word and are issued at one word

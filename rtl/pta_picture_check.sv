@@ -44,6 +44,7 @@ module pta_picture_check #(
   logic               step_valid;
   logic [44:0][7:0]   step_bytes;
   logic [4:0]         step_pixels;
+  logic               step_half_group;
   logic [2:0]         step_format;
   logic [255:0]       step_crc_bytes;
   logic               step_crc_valid;
@@ -87,6 +88,7 @@ module pta_picture_check #(
     .step_valid            (step_valid),
     .step_bytes            (step_bytes),
     .step_pixels           (step_pixels),
+    .step_half_group       (step_half_group),
     .step_format           (step_format),
     .step_crc_bytes        (step_crc_bytes),
     .step_crc_valid        (step_crc_valid),
@@ -131,10 +133,24 @@ module pta_picture_check #(
     logic [23:0] sample_444_8;
     logic [29:0] sample_444_10;
     logic [35:0] sample_444_12;
+    logic        second_of_group;
+    logic        lane_enable;
 
-    assign sample_422_8 = stream[359 - 32 * (lane / 2) - 16 * (lane % 2) -: 16];
+    // With an odd lane count, lane 0 takes the last pixel of a step that
+    // starts at a group's second pixel, one beyond the other lanes.
+    if (PIXEL_LANES % 2 == 1 && lane == 0) begin : g_shared
+      assign second_of_group = step_half_group;
+      assign lane_enable     = step_valid && (step_half_group ? step_pixels > 5'(PIXEL_LANES) : step_pixels != 5'd0);
+      assign sample_422_8    = step_half_group ? stream[359 - 16 * PIXEL_LANES -: 16] : stream[359 -: 16];
+    end else begin : g_single
+      assign second_of_group = 1'b0;
+      assign lane_enable     = step_valid && 5'(lane) < step_pixels;
+      assign sample_422_8    = stream[359 - 32 * (lane / 2) - 16 * (lane % 2) -: 16];
+    end
 
-    if (FORMATS[1]) begin : g_422_10
+    if (FORMATS[1] && PIXEL_LANES < 14 && PIXEL_LANES % 2 == 1 && lane == 0) begin : g_422_10_shared
+      assign sample_422_10 = step_half_group ? stream[359 - 20 * PIXEL_LANES -: 20] : stream[359 -: 20];
+    end else if (FORMATS[1]) begin : g_422_10
       assign sample_422_10 = stream[359 - 40 * (lane / 2) - 20 * (lane % 2) -: 20];
     end else begin : g_no_422_10
       assign sample_422_10 = '0;
@@ -171,7 +187,8 @@ module pta_picture_check #(
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
-      .enable         (step_valid && 5'(lane) < step_pixels),
+      .enable         (lane_enable),
+      .second_of_group(second_of_group),
       .format         (step_format),
       .sample_422_8   (sample_422_8),
       .sample_422_10  (sample_422_10),

@@ -9,6 +9,7 @@ module pta_pixel_lane #(
   input  logic             scan_en,
 
   input  logic             enable,
+  input  logic             second_of_group,
   input  logic [2:0]       format,
   input  logic [15:0]      sample_422_8,
   input  logic [19:0]      sample_422_10,
@@ -21,10 +22,7 @@ module pta_pixel_lane #(
   output logic [2:0]       component_valid
 );
 
-  // Each 4:2:2 pixel carries Y and one chroma sample, Cb on the first pixel
-  // of the group and Cr on the second.
-  localparam logic [2:0] CHROMA_VALID = SECOND_PIXEL ? 3'b101 : 3'b011;
-  localparam logic [7:0] SUPPORTED    = {2'b00, FORMATS};
+  localparam logic [7:0] SUPPORTED = {2'b00, FORMATS};
 
   logic [11:0]      luma;
   logic [11:0]      chroma;
@@ -69,11 +67,13 @@ module pta_pixel_lane #(
       end
     endcase
 
+    // Each 4:2:2 pixel carries Y and one chroma sample, Cb on the first pixel
+    // of the group and Cr on the second.
     if (format <= 3'd2) begin
       value[0]    = luma;
       value[1]    = chroma;
       value[2]    = chroma;
-      value_valid = CHROMA_VALID;
+      value_valid = (SECOND_PIXEL || second_of_group) ? 3'b101 : 3'b011;
     end
 
     // A lane beyond the pixels a word can hold in a format never sees it

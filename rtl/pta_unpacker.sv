@@ -30,6 +30,7 @@ module pta_unpacker
   output logic               step_valid,
   output logic [44:0][7:0]   step_bytes,
   output logic [4:0]         step_pixels,
+  output logic               step_half_group,
   output logic [2:0]         step_format,
   output logic [255:0]       step_crc_bytes,
   output logic               step_crc_valid,
@@ -58,6 +59,12 @@ module pta_unpacker
   // group is carried, at most 14 bytes.
   localparam bit SPLIT_WORDS = PIXEL_LANES < 16;
   localparam int CARRY_BYTES = SPLIT_WORDS ? 31 : 14;
+
+  // With an odd lane count a step that the lanes end early also takes the
+  // first pixel of the next group, and the step after it starts at that
+  // group's second pixel. Only two-pixel groups end a step early at 13 and
+  // 15 lanes.
+  localparam bit ODD_LANES = PIXEL_LANES % 2 == 1;
 
   typedef struct packed {
     logic [2:0]       slot;
@@ -340,6 +347,9 @@ module pta_unpacker
   logic [3:0]       part_q;
   logic             word_checked_q;
   logic [4:0]       phase_q;
+  logic             half_q;
+  logic [6:0]       split_threshold;
+  logic [6:0]       split_advance;
 
   // Remember the last two packets stepped
   logic        previous_valid_q;
@@ -456,18 +466,18 @@ module pta_unpacker
 
     // Fill the lanes where those groups do not fit them. The byte counts
     // are compared with the packet's threshold rather than divided.
-    word_end_split    = (tail_q != 5'd0) ? 7'(tail_q) + 7'd32 >= split_q : 7'd32 - 7'(low_q) >= split_q;
-    segment_end_split = (tail_q != 5'd0) ? 7'(tail_q) + 7'(finish[4:0]) >= split_q
-                                         : 7'(finish[4:0]) >= split_q + 7'(low_q);
+    word_end_split    = (tail_q != 5'd0) ? 7'(tail_q) + 7'd32 >= split_threshold : 7'd32 - 7'(low_q) >= split_threshold;
+    segment_end_split = (tail_q != 5'd0) ? 7'(tail_q) + 7'(finish[4:0]) >= split_threshold
+                                         : 7'(finish[4:0]) >= split_threshold + 7'(low_q);
     split = SPLIT_WORDS && (reaches_word_end ? word_end_split : segment_end_split);
 
     // A full step takes its groups from the tail alone while the tail holds
     // enough of them. Otherwise it pops the word and leaves the rest as the
     // next tail, unless the segment ends in this word.
-    tail_only  = 7'(tail_q) >= lane_bytes_q;
+    tail_only  = 7'(tail_q) >= split_advance;
     split_pop  = !tail_only && !ends_segment;
-    split_low  = 5'(low_q) + 5'(lane_bytes_q) - 5'(tail_q);
-    split_tail = 5'(tail_q) - 5'(low_q) - 5'(lane_bytes_q);
+    split_low  = 5'(low_q) + 5'(split_advance) - 5'(tail_q);
+    split_tail = 5'(tail_q) - 5'(low_q) - 5'(split_advance);
 
     chunk_complete = !split;
     segment_start  = !segment_started_q;
@@ -729,6 +739,32 @@ module pta_unpacker
     packet_1_q <= incoming;
   end
 
+  // Split groups at an odd lane count. A step that starts at a second
+  // pixel takes one group more than the other steps, so it splits only
+  // where one more group follows.
+  if (ODD_LANES) begin : g_half
+    logic [6:0] half_split_q;
+
+    always_ff @(posedge entry_0_clock) begin
+      half_split_q <= split_bytes(packet_0_next.format) + 7'(group_size(packet_0_next.format));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        half_q <= 1'b0;
+      end else if (issue) begin
+        half_q <= split && !half_q;
+      end
+    end
+
+    assign split_threshold = half_q ? half_split_q : split_q;
+    assign split_advance   = half_q ? split_q : lane_bytes_q;
+  end else begin : g_whole
+    assign half_q          = 1'b0;
+    assign split_threshold = split_q;
+    assign split_advance   = lane_bytes_q;
+  end
+
   // Register the decided step
   logic        decided_valid_q;
   logic        decided_pop_q;
@@ -753,6 +789,8 @@ module pta_unpacker
   logic        decided_segment_last_q;
   logic [14:0] decided_line_q;
   logic        decided_field_q;
+  logic        decided_half_q;
+  logic [4:0]  split_pixels;
   logic        decided_clock;
 
   pta_clock_gate u_decided_gate (
@@ -806,7 +844,7 @@ module pta_unpacker
   always_comb begin
     decided_room  = 6'd32 - 6'(decided_low_q);
     window_offset = 6'(CARRY_BYTES) + 6'(decided_low_q) - 6'(decided_tail_q);
-    issued_pixels = decided_split_q ? lane_pixels(decided_format_q) : whole_pixels(decided_total_q, decided_format_q);
+    issued_pixels = decided_split_q ? split_pixels : whole_pixels(decided_total_q, decided_format_q);
 
     crossing  = (decided_reaches_q ? decided_room : 6'(decided_finish_q) - 6'(decided_low_q)) > 6'(decided_phase_in_q);
     phase_sum = 6'(decided_phase_in_q) + 6'(decided_low_q);
@@ -863,6 +901,25 @@ module pta_unpacker
     step_segment_last  <= decided_segment_last_q;
     step_line          <= decided_line_q;
     step_field         <= decided_field_q;
+  end
+
+  // Add the next group's first pixel to a step that the lanes end. A step
+  // that starts at a second pixel counts from its group's first pixel,
+  // which lane 0 skips.
+  if (ODD_LANES) begin : g_half_step
+    always_ff @(posedge decided_clock) begin
+      decided_half_q <= half_q;
+    end
+
+    always_ff @(posedge control_clock) begin
+      step_half_group <= decided_half_q;
+    end
+
+    assign split_pixels = lane_pixels(decided_format_q) + 5'd1 + 5'(decided_half_q);
+  end else begin : g_whole_step
+    assign decided_half_q  = 1'b0;
+    assign step_half_group = 1'b0;
+    assign split_pixels    = lane_pixels(decided_format_q);
   end
 
   // Align the step's bytes to its first group
