@@ -95,27 +95,12 @@ export HOLD_SLACK_MARGIN = 15
 export PTA_ECO_HOLD_MARGIN = 5
 # Hold paths under this slack (ps) on the extraction get slower threshold voltages where setup can spare them.
 export PTA_ECO_HOLD_TARGET = 0
-# Clock cells that the ECO speeds up by threshold voltage, named from a sign-off run of one layout. The names
-# belong to that layout's tree. Run closure_4: sign-off found 11 write data pins of the sequence state SRAM short
-# of hold at FF (down to -9.9 ps), its clock 117 ps after the launch flops' over a 94 ps wire; the SRAM's clock
-# buffer one threshold voltage faster gives 6 ps at FF and costs 14 ps of setup at SS on wd_in[94], which the
-# setup rounds take back from other cells (what-if timing on the final database, one corner a session). The
-# register tree buffer above it gives the last 3 ps that wd_in[119] needs, whose launch path has no cell left to
-# slow, and costs 2.8 ps more on wd_in[94] (what-if timing on the first ECO's result).
-export PTA_ECO_FASTER_CLOCK_CELLS = sram_clock_buffer_2 clkbuf_2_3_0_core_clk_regs
-# Cells that the ECO stage slows by one threshold voltage for misses that sign-off names and its own rounds leave
-# alone (flops, clock cells, hold buffers already at the slowest), named from a sign-off run of one layout. Run
-# closure_4: the launch flops of the hold misses that remain after the clock swap above (sequence state wd_in[92],
-# [84], [85], [91] at FF, picture state A wd_in[122] and addr_in[3] at FF, u_request_sync.sync_out's scan input
-# at FF, and u_model.stage2_block_wrapped[0][6]'s scan input at SS, -2.2 ps). Each one alone moved no setup path
-# below zero in the what-if timing except address_q[10] and stage4_cmax_violations[0], whose clock gate enable and
-# data input paths the setup rounds speed up. The last two fix wd_in[94] and [114], which the first ECO's setup
-# rounds had taken to -1.4 and -1.9 ps.
-export PTA_ECO_SLOWER_CELLS = u_registers.u_core.memory_request[100]$$_DFFE_PP_ u_model.base[92]$$_DFF_P_ \
-  u_model.stage3_lost[4]$$_DFF_P_ u_registers.u_core.memory_request[93]$$_DFFE_PP_ \
-  u_registers.u_core.memory_request[99]$$_DFFE_PP_ u_events.g_storage[0].word_q[23]$$_DFF_P_ \
-  u_picture.u_state.g_queue[0].word_a_q[122]$$_DFF_P_ u_picture.u_unpacker.read_flow_q[11]$$_DFFE_PP_ \
-  u_registers.u_core.address_q[10]$$_DFFE_PP_ u_model.base[94]$$_DFF_P_ u_model.stage4_cmax_violations[0]$$_DFF_P_
+# Clock cells that the ECO speeds up by threshold voltage, and cells that it slows by one threshold voltage for
+# misses that sign-off names and its own rounds leave alone (flops, clock cells, hold buffers already at the
+# slowest). Both lists name cells of one layout's sign-off run, so they are empty until the current layout's
+# sign-off names its own. The lists of run closure_4_eco and their reasons stand at commit 9adbb57.
+export PTA_ECO_FASTER_CLOCK_CELLS =
+export PTA_ECO_SLOWER_CELLS =
 export TNS_END_PERCENT = 100
 
 # Slew repair aims 20% under Liberty's 320 ps, because extracted wires gave up to 16% more slew than the
