@@ -31,7 +31,7 @@ help:
 	@echo "make function      bench, mutants and lock, as CI runs them"
 	@echo "make coverage      sign-off's line and branch coverage, failing unless it passes"
 	@echo "make model         the Murphi models (needs rumur; outside CI)"
-	@echo "make lanes16       the bench at sixteen pixel lanes"
+	@echo "make lanes         the bench at 13 to 16 pixel lanes, side by side (lanes13 to lanes16: one alone)"
 	@echo "make mutant-proofs formal proofs of the unpacker and reorder mutants that survive the mutant check (mutant-proofs-bad: their bad inputs)"
 	@echo "make activity      lane and SRAM activity of the power-virus window, with a hand estimate of cell power (activity-bad: its bad inputs)"
 	@echo "make latency       every bench run with probes on the flow-state loop and E to write-back latencies"
@@ -157,7 +157,7 @@ signoff: final sources-check
 	exit $$status
 
 # CI
-ci-function: model-test function coverage latency latency-bad mutant-proofs mutant-proofs-bad
+ci-function: model-test function coverage lanes latency latency-bad mutant-proofs mutant-proofs-bad
 
 ci-flow: early placed-checks checks checks-bad
 

@@ -101,7 +101,7 @@ First review
      - The groups of a word that do not fit the lanes are issued with the
        next word's groups, so 12 lanes take 12 pixels a cycle.
      - Runs ``formats`` and ``stream`` (rate) at 12 lanes, and ``make
-       lanes16`` at 16 lanes
+       lanes`` at 13 to 16 lanes
    * - DR-12
      - A packet ending inside its header got a negative payload length.
      - Minor

@@ -21,7 +21,7 @@ File                               Contents
 ``model/make_cases.py``            Generator of every run's case files
 ``model/test_model.py``            Checks of the model against hand-worked cases (pytest)   
 ``tb/pta_slice_tb.sv``             Testbench top ``pta_slice_tb``
-``tb/lanes.mk``                    Build and run of the testbench at sixteen pixel lanes
+``tb/lanes.mk``                    Builds and runs of the testbench at 13 to 16 pixel lanes
 ``tb/latency.mk``                  Build and runs of the testbench with the latency probes
 ``tests/cases/RUN.core``           Beats, idle cycles, resets and flags on the core clock
 ``tests/cases/RUN.reg``            Register accesses and their expected read data
@@ -47,10 +47,14 @@ The testbench reads two command tracks and runs them side by side. The core
 track presents beats at one per cycle, with idle cycles, pauses inside
 packets and the PTP time of each start of packet, and it sets the event
 stream's ready pattern. The register track performs four-phase accesses on
-``reg_clk`` at 4.0 ns and compares the read data. The tracks hand over to
-each other through numbered flags. A register read therefore sees the slice
-after the traffic before it has drained, and a race between the two is
-written out on purpose. The core clock takes its period from ``+period_ns``.
+``reg_clk`` at 4.0 ns and compares the read data. Its host samples
+``csr_ack`` just before each rising edge. A second host, which some phases
+of ``resets`` use, takes ``csr_ack`` and ``csr_rdata`` at the falling edge,
+2.0 ns before the rising edge, as the port's output delay allows. The
+tracks hand over to each other through numbered flags. A register read
+therefore sees the slice after the traffic before it has drained, and a
+race between the two is written out on purpose. The core clock takes its
+period from ``+period_ns``.
 
 Inputs are driven 80 ps after a clock edge and outputs are sampled 50 ps
 before the next, so a reset asserted within a cycle is seen at the edge that
@@ -145,7 +149,7 @@ Runs
 Sign-off runs the testbench with ``signoff run signoff/pta_slice.toml --only
 design,bench``. Each run is one ``+test=`` argument. The times are for one
 run of each, one after the other, from a plain Verilator build of the
-testbench on the project machine with other jobs sharing it, 17.2 s in all.
+testbench on the project machine with other jobs sharing it, 16.2 s in all.
 Keep the whole set under 30 s, because the mutant check repeats it for every
 mutant. Only the ``counterexamples`` run idles long enough to reach the hold
 time-out.
@@ -153,7 +157,7 @@ time-out.
 ===================  ==========================================================================  ========================  =======
 Run                  Stimulus and checks                                                         Covers                    Time
 ===================  ==========================================================================  ========================  =======
-``power_virus``      256 flows of 8-bit 4:2:2 with picture checks and 2,400 three-beat packets   Power activity,           2.6 s
+``power_virus``      256 flows of 8-bit 4:2:2 with picture checks and 2,400 three-beat packets   Power activity,           2.5 s
                      of random payload back to back, one descriptor every three cycles. Events,  throughput
                      counters and 16 flows' state words are checked, and the figures below are
                      printed. With ``evt_tready`` high no event may be dropped, so no
@@ -166,14 +170,16 @@ Run                  Stimulus and checks                                        
                      state written between two packets of one flow with no other packet
                      between, once with no line open and 100 lines closed and once with a line
                      open, which the flow's next packet must take in place of its own result.
-``sequence``         First packet, next, loss, late and duplicate packets, the restart distance  Jumps of 2^31 and 2^30,   0.5 s
+``sequence``         First packet, next, loss, late and duplicate packets, the restart distance  Jumps of 2^31 and 2^30,   0.6 s
                      at 1,024 and 1,025, jumps of 2^31 and 2^30, SSRC changes, once-per-frame    counter flushes, SSRC
                      reports, the event priority, and the flush of every counter, including a    and first packet taking
-                     flush that waits for a higher report and a counter that saturates. SSRC     the number
-                     changes 5,000 above, 40 below and 2^31 away from ``highest``, each
+                     flush that waits for a higher report and a counter that saturates. SSRC     the number, SSRC restart
+                     changes 5,000 above, 40 below and 2^31 away from ``highest``, each          below ``highest``
                      followed by the next number, and a first packet whose stored SSRC differs
-                     from the sender's.
-``timing_model``     Narrow and wide senders against the floors and stored limits, peaks,        DR-3, drain reference     1.6 s
+                     from the sender's. Ten marked packets of a flow, then a new SSRC 6 below
+                     ``highest`` and later one 1,000 below it. Each new source's ten packets
+                     must be next and unpacked, and nothing may be counted late.
+``timing_model``     Narrow and wide senders against the floors and stored limits, peaks,        DR-3, drain reference     1.5 s
                      violations and their counter flushes, the nanosecond rollover, the 256 s    ahead, time stepped
                      wrap, a packet 10,000 ns before its drain reference, PTP time stepped back  back, every carry of the
                      by 100 ns, and a gap long enough to saturate the drain. Then 138 runs of    time difference
@@ -182,16 +188,18 @@ Run                  Stimulus and checks                                        
                      subtraction, the saturation and reference-ahead limits, differences across
                      the 256 s wrap, short and long random differences, any two times, and
                      packets that come before their references.
-``formats``          Every pixel format and format 6, lines across packets, several lines in     DR-5, DR-11, MAC error    0.8 s
-                     one packet, field changes, part groups, black, freeze and range frames,     on a 45-beat packet,
-                     changed black level and range limits, picture chaining A, B, A and A, A     lane reduction, CRC
-                     with one-word and long packets, and a 45-beat packet of three segments      alignment
-                     whose last beat has ``rx_tuser``. Lines in formats 0, 3 and 4 whose last
+``formats``          Every pixel format and format 6, lines across packets, several lines in     DR-5, DR-11, cost of a    0.9 s
+                     one packet, field changes, part groups, black, freeze and range frames,     packet at every lane
+                     changed black level and range limits, picture chaining A, B, A and A, A     count, MAC error on a
+                     with one-word and long packets, and a 45-beat packet of three segments      45-beat packet, lane
+                     whose last beat has ``rx_tuser``. Lines in formats 0, 3 and 4 whose last    reduction, CRC alignment
                      lane step puts the smallest and the largest value of each component at
                      every pair of lanes in a group of four, up to the twelfth lane, each line
                      a frame that reports its range, and lines continued by packets shorter and
                      longer than the padding of the line's CRC block, sent apart and sent back
-                     to back so that each packet chains, with paddings up to 31 bytes.
+                     to back so that each packet chains, with paddings up to 31 bytes. Frames
+                     of 4 and of 12 full-size packets of 8-bit and of 10-bit 4:2:2 that time
+                     the cost of a packet (Rate of the checks below).
 ``parser``           Headers cut at every byte from 57 to the end of one, two and three SRD      DR-1, DR-12, DR-15,       0.6 s
                      headers with and without a tag, runts, packets that are not RTP, segments   counting once
                      past the end, MAC errors, payloads of 64, 65 and 280 words, and 72
@@ -212,9 +220,10 @@ Run                  Stimulus and checks                                        
                      ended together by a take that leaves three slots free. Fills followed at
                      once by the new gap's number and by a number 1,023 above it, which arrive
                      while the fill releases the packets behind the old gap. The expected
-                     number with a new SSRC while two packets wait, after which the next number
-                     must be released at once and nothing counted lost, and a hold ended by
-                     eight arrivals of which five are descriptors that hit no flow.
+                     number with a new SSRC while two packets wait, which restarts the sequence
+                     at that number, so that the next number starts a hold that ends with
+                     HOLD_LOSS for the two numbers that the new source skipped, and a hold
+                     ended by eight arrivals of which five are descriptors that hit no flow.
 ``stream``           Pauses of ``rx_tvalid`` of 1 to 20 cycles inside 48-beat packets, long      DR-9, DR-10, payloads     1.7 s
                      packets back to back so that reads and writes meet on one bank, and a       dropped, rate of the
                      64-word packet followed by short packets until no slot is free. Among the   checks
@@ -230,10 +239,10 @@ Run                  Stimulus and checks                                        
                      the rate of a full 200GbE port, every second ending a frame, in an epoch
                      of their own. None of the 200 may be dropped, and their picture events
                      must come in order.
-``commit_race``      Commits of the reciprocal and limits at 54 offsets against eight            DR-2, host                2.4 s
+``commit_race``      Commits of the reciprocal and limits at 54 offsets against eight            DR-2, host                2.0 s
                      back-to-back descriptors of the flow, and host read-modify-write of the     read-modify-write of a
                      counters alone and of the limits alone on a live flow.                      live flow
-``events``           Alarm classes and enables, the event queue full with ``evt_tready`` low     Event queue under         0.6 s
+``events``           Alarm classes and enables, the event queue full with ``evt_tready`` low     Event queue under         0.5 s
                      (six events kept and one EVENTS_DROPPED event behind them with the count    overload
                      of the rest), and random back-pressure. An overload in an epoch of its
                      own: 300 three-beat packets back to back of a flow whose pictures are not
@@ -244,7 +253,7 @@ Run                  Stimulus and checks                                        
                      the 225 words taken while they are raised, the queue's eight words, and
                      the host word that each report takes. At most one report comes in three
                      events.
-``resets``           Each reset alone in mid-traffic, both at their minimum length together and  DR-13, DR-17, resets      3.2 s
+``resets``           Each reset alone in mid-traffic, both at their minimum length together and  DR-13, DR-17, resets      3.0 s
                      overlapping, a reset at each nanosecond of a register access, a register    during write-backs,
                      port reset during a commit, the snapshot and staging register kept through  register access across
                      a core reset, resets with a transfer on each port in the same cycle, and a  a core reset
@@ -252,12 +261,19 @@ Run                  Stimulus and checks                                        
                      of 20 to 30 ns starting 1 to 70 core cycles after ``csr_req`` rises, in
                      writes of ``BLACK_LEVEL`` and of picture state words and reads of ``ID``
                      and ``PACKETS``. A write acknowledged after the reset began must hold its
-                     value, and a read so acknowledged must return the value after the reset.
+                     value. A read must return the value after the reset if its ``csr_ack``
+                     first rose after the reset began, and the value before it otherwise.
                      A timing model commit under ``FLOW_WRITE_MASK`` 0x04 that a core reset
                      meets at 16 offsets must write only the fills. Reads whose ``csr_req``
                      stays high through a core reset that starts after ``csr_ack`` was seen
-                     must keep the value read before the reset.
-``counterexamples``  The cases found by the protocol models, replayed on fresh flows: a fill     Protocol model            2.0 s
+                     must keep the value read before the reset. A second host, which takes
+                     ``csr_ack`` 2.0 ns before each rising edge, reads ``ID`` with a 20 ns core
+                     reset 0.2 to 1.6 ns before the edge at which it has the acknowledge, keeps
+                     ``csr_req`` high one to three more cycles, and then reads ``PARAMETERS``
+                     or writes ``BLACK_LEVEL``, which must give its own result. It also holds a  a core reset in the
+                     read of ``PACKETS`` through such a reset, and ``csr_rdata`` must keep its   host's capture window
+                     value.
+``counterexamples``  The cases found by the protocol models, replayed on fresh flows: a fill     Protocol model            1.5 s
                      far below ``highest``, a duplicate of a waiting packet, a hold on a quiet   counterexamples, hold
                      port that must time out, and a late packet that is also malformed. The      time-out
                      quiet port idles 2^16 + 64 cycles, and ``HOLD_LOST`` is read 20,000 cycles
@@ -266,11 +282,16 @@ Run                  Stimulus and checks                                        
 ===================  ==========================================================================  ========================  =======
 
 The slice is built with twelve pixel lanes, the value that brings its cell
-count nearest to the plan. The sixteen-lane build is not a sign-off run,
-because a sign-off testbench may not override a parameter. Run it with
-``make lanes16``. It builds the testbench with ``-GPIXEL_LANES=16`` and runs
-``formats``, which holds every pixel format and reads ``PARAMETERS``
-(finding DR-11). The sign-off runs cover twelve lanes.
+count nearest to the plan. Builds at other lane counts are not sign-off
+runs, because a sign-off testbench may not override a parameter. ``make
+lanes`` builds the testbench with ``-GPIXEL_LANES`` at 13, 14, 15 and 16
+in ``build/lanes13`` to ``build/lanes16``, four side by side with Verilator
+on two threads each, and runs ``formats`` and ``stream`` in each. These
+runs hold every pixel format, read ``PARAMETERS`` (finding DR-11), and time
+the rate of the checks and the cost of a packet. ``make lanes13`` to
+``lanes16`` build and run one count alone. CI runs ``make lanes``. On the
+project machine, shared with a layout run, it took 36 s. The sign-off runs
+cover twelve lanes.
 
 Figures of the power-virus run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,6 +369,30 @@ generator). The allowance holds the 24 cycles of pipeline and frame end that
 the sixteen-lane build takes where the arrival sets the pace, and two cycles
 a packet. The bounds are 468 and 381 cycles at twelve lanes and 372 at
 sixteen.
+
+The ``formats`` run also times the cost of a full-size packet in steady
+state, for one flow of 8-bit and one of 10-bit 4:2:2. It sends a frame of 4
+and then a frame of 12 packets back to back, each packet one 1,472-byte
+segment of its own line (46 words in 48 beats), and times each frame from
+its first packet's last beat to its FRAME_SUMMARY. The difference of the two
+holds eight packets, and neither the pipeline nor the frame end. It fails
+when the difference exceeds eight times the limit below and an allowance of
+4 cycles (``COST_ALLOWANCE_CYCLES`` in the generator). The limit is the
+largest of three costs, which the testbench takes from ``PIXEL_LANES`` and
+the format:
+
+- the lanes, ceil(pixels / ``PIXEL_LANES``), with one cycle more where the
+  lanes hold no whole number of groups (an odd lane count in 4:2:2), for the
+  segment's last step,
+- the words, 46 cycles,
+- the port, 48 cycles.
+
+======  ===============  ========  ========  ========  ========  ========
+Format  Pixels a packet  12 lanes  13 lanes  14 lanes  15 lanes  16 lanes
+======  ===============  ========  ========  ========  ========  ========
+0       736              62        58        53        51        48
+1       588              49        48        48        48        48
+======  ===============  ========  ========  ========  ========  ========
 
 A full 200GbE port delivers a full-size packet every 67 core cycles, since
 the packet takes 1,558 bytes of line time with its FCS, preamble and gap

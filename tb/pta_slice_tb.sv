@@ -49,6 +49,7 @@ module pta_slice_tb;
   localparam real DRIVE_NS  = 0.08;
   localparam real SAMPLE_NS = 0.05;
   localparam real REG_PERIOD_NS = 4.0;
+  localparam real REG_OUTPUT_DELAY_NS = 2.0;
 
   // ports
   logic         core_clk;
@@ -247,6 +248,14 @@ module pta_slice_tb;
   int          rate_arrival = 0;
   int          rate_allowance = 0;
 
+  // cost of a full-size packet, from two frames each timed from its first packet's last beat to FRAME_SUMMARY
+  bit          cost_armed = 0;
+  bit          cost_started = 0;
+  int          cost_frame = 0;
+  longint      cost_first = 0;
+  longint      cost_cycles [2];
+  bit          cost_timed [2];
+
   // alarm expectations, from the class registers as last written
   logic [31:0] alarm_class_low;
   logic [31:0] alarm_class_high;
@@ -374,6 +383,11 @@ module pta_slice_tb;
     if (rate_started && !rate_stopped && word[63:60] == 4'd11) begin
       rate_stopped = 1'b1;
       rate_last = cycle;
+    end
+    if (cost_armed && cost_started && word[63:60] == 4'd11) begin
+      cost_armed = 1'b0;
+      cost_cycles[cost_frame] = cycle - cost_first;
+      cost_timed[cost_frame] = 1'b1;
     end
 
     // Payloads dropped for want of a slot are allowed where the core track says so.
@@ -652,6 +666,43 @@ module pta_slice_tb;
                              rate_pixels, rate_last - rate_first, limit, PIXEL_LANES));
           end
         end
+        "K": begin
+          void'($fscanf(core_file, " %d", cost_frame));
+          cost_armed = 1'b1;
+          cost_started = 1'b0;
+          cost_timed[cost_frame] = 1'b0;
+        end
+        "J": begin
+          int     format_code;
+          int     pixels;
+          int     words;
+          int     beats;
+          int     group;
+          int     packets;
+          int     allowance;
+          int     limit;
+          longint measured;
+          void'($fscanf(core_file, " %d %d %d %d %d %d %d", format_code, pixels, words, beats, group, packets,
+                        allowance));
+
+          // the lanes, the words or the port, whichever is slowest
+          // Where the lanes hold no whole number of groups, a step takes single pixels, and a segment may need one
+          // more step for its last pixels.
+          limit = (pixels + PIXEL_LANES - 1) / PIXEL_LANES + (PIXEL_LANES % group != 0 ? 1 : 0);
+          if (limit < words) limit = words;
+          if (limit < beats) limit = beats;
+          if (!cost_timed[0] || !cost_timed[1]) begin
+            fail($sformatf("packet cost of format %0d: a frame had no FRAME_SUMMARY", format_code));
+          end else begin
+            measured = cost_cycles[1] - cost_cycles[0];
+            $display("run %s: packet cost of format %0d: %0d and %0d cycles to FRAME_SUMMARY, %0d cycles for %0d packets, %0.2f a packet, at most %0d a packet with %0d lanes",
+                     test_name, format_code, cost_cycles[0], cost_cycles[1], measured, packets,
+                     real'(measured) / real'(packets), limit, PIXEL_LANES);
+            if (measured > longint'(packets * limit + allowance))
+              fail($sformatf("packet cost of format %0d: %0d cycles for %0d packets of %0d pixels, more than the %0d allowed with %0d lanes",
+                             format_code, measured, packets, pixels, packets * limit + allowance, PIXEL_LANES));
+          end
+        end
         "A": compare_strobes("alarm check");
         "M": begin
           void'($fscanf(core_file, " %d", value));
@@ -768,6 +819,10 @@ module pta_slice_tb;
           rate_started = 1'b1;
           rate_first = cycle;
         end
+        if (cost_armed && !cost_started && beat_flags[0]) begin
+          cost_started = 1'b1;
+          cost_first = cycle;
+        end
         if (measuring) begin
           if (!measure_started) begin
             measure_started = 1'b1;
@@ -786,10 +841,14 @@ module pta_slice_tb;
   // register port invariants
   // A request that a core reset meets waits for the core, so csr_ack never rises while core_rst_n is low.
   realtime ack_rise_time = 0;
+  realtime first_ack_rise_time = 0;
+  bit      awaiting_ack = 1'b0;
   int      acks_in_reset = 0;
 
   always @(posedge csr_ack) begin
     ack_rise_time = $realtime;
+    if (awaiting_ack) first_ack_rise_time = $realtime;
+    awaiting_ack = 1'b0;
     if (started && !core_rst_n) begin
       acks_in_reset++;
       fail("csr_ack rose while core_rst_n was low");
@@ -840,6 +899,7 @@ module pta_slice_tb;
     csr_write = write;
     csr_addr = address;
     csr_wdata = data;
+    awaiting_ack = 1'b1;
 
     // start an armed core reset a number of core cycles after the request rises
     if (armed_reset_cycles > 0) begin
@@ -871,7 +931,7 @@ module pta_slice_tb;
       do reg_sample(); while (!reg_rst_n);
       return;
     end
-    access_ack_time = ack_rise_time;
+    access_ack_time = first_ack_rise_time;
     if (write) begin
       write_ack_time = $realtime;
       write_ack_rise_time = ack_rise_time;
@@ -950,6 +1010,145 @@ module pta_slice_tb;
       waited++;
     end while (csr_ack && waited < 2500);
     if (csr_ack) fail("csr_ack stayed high after csr_req fell");
+  endtask
+
+  // PARAMETERS of this build
+  function automatic logic [31:0] parameters_value();
+    return {8'd0, 8'd8, 3'd0, 5'd8, 3'd0, 5'(PIXEL_LANES)};
+  endfunction
+
+  // Host with the port's output delay
+  // This host takes csr_ack and csr_rdata 2.0 ns before each rising edge of reg_clk, which is the falling edge
+  // before it, so a core reset that falls after that point is seen one edge later.
+  task automatic reg_capture(output logic ack, output logic [31:0] data);
+    @(negedge reg_clk);
+    ack = csr_ack;
+    data = csr_rdata;
+  endtask
+
+  task automatic reg_capture_until(input logic level, input string what, output bit timed_out);
+    logic        ack;
+    logic [31:0] data;
+    int          waited;
+    waited = 0;
+    do begin
+      reg_capture(ack, data);
+      waited++;
+    end while (ack !== level && waited < 2500);
+    timed_out = ack !== level;
+    if (timed_out) fail($sformatf("csr_ack not %0d within 10 us %s", level, what));
+  endtask
+
+  // Access after a core reset inside the capture window of a read of ID
+  // The reset falls offset_ps before the edge at which the host has the acknowledge. The host keeps csr_req high
+  // for hold more edges, lowers it, and raises the next access at the first edge at which csr_ack is low. That
+  // access must be performed and acknowledged with its own result.
+  task automatic reg_window_access(input int offset_ps, input int hold, input bit write, input logic [13:0] address,
+                                   input logic [31:0] data, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] captured;
+    bit          timed_out;
+    string       where;
+    where = $sformatf("after a core reset %0d ps before the edge at which the host had the acknowledge of ID, with csr_req held %0d more cycle%s",
+                      offset_ps, hold, hold == 1 ? "" : "s");
+    register_accesses += 2;
+    reg_capture_until(1'b0, "before a read of ID", timed_out);
+    if (timed_out) return;
+
+    // read ID
+    reg_drive();
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = 14'h000;
+    csr_wdata = '0;
+    reg_capture_until(1'b1, "for a read of ID", timed_out);
+    if (timed_out) begin
+      csr_req = 1'b0;
+      return;
+    end
+    if (csr_rdata != 32'h5054_4101) fail($sformatf("register 0000 reads %08h, expected 50544101", csr_rdata));
+
+    // reset the core inside the capture window, then hold the request over hold more edges
+    pulse_core_reset(int'(REG_OUTPUT_DELAY_NS * 1000.0) - offset_ps, 20_000);
+    repeat (hold + 1) @(posedge reg_clk);
+    #0.4;
+    csr_req = 1'b0;
+
+    // raise the next access at the first edge at which csr_ack is low
+    reg_capture_until(1'b0, {"after a read of ID ", where}, timed_out);
+    if (timed_out) return;
+    reg_drive();
+    csr_req = 1'b1;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
+    reg_capture_until(1'b1, $sformatf("for address %04h %s", address, where), timed_out);
+    if (timed_out) begin
+      csr_req = 1'b0;
+      return;
+    end
+    if (write) begin
+      write_ack_time = $realtime;
+      write_ack_rise_time = ack_rise_time;
+    end
+    captured = csr_rdata;
+    if (!write && (captured & mask) != (expected & mask))
+      fail($sformatf("register %04h reads %08h %s, expected %08h", address, captured, where, expected));
+    reg_drive();
+    csr_req = 1'b0;
+    reg_capture_until(1'b0, "after csr_req fell", timed_out);
+  endtask
+
+  // Read held through a core reset inside the capture window
+  // The host has the acknowledge and keeps csr_req high through the whole reset, which falls offset_ps before
+  // that edge. csr_rdata must keep the value read whenever csr_ack is high, and csr_ack must come back after it.
+  task automatic reg_window_held_read(input logic [13:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                      input int offset_ps, input int length_ps);
+    logic        ack;
+    logic [31:0] captured;
+    bit          timed_out;
+    bit          failed;
+    realtime     reset_end;
+    int          delay_ps;
+    register_accesses++;
+    reg_capture_until(1'b0, $sformatf("before a read of %04h", address), timed_out);
+    if (timed_out) return;
+    reg_drive();
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = address;
+    csr_wdata = '0;
+    reg_capture_until(1'b1, $sformatf("for a read of %04h", address), timed_out);
+    if (timed_out) begin
+      csr_req = 1'b0;
+      return;
+    end
+    if ((csr_rdata & mask) != expected)
+      fail($sformatf("register %04h reads %08h, expected %08h under mask %08h", address, csr_rdata, expected, mask));
+
+    // reset the core inside the capture window, keep csr_req high, and watch csr_rdata at every capture
+    delay_ps = int'(REG_OUTPUT_DELAY_NS * 1000.0) - offset_ps;
+    pulse_core_reset(delay_ps, length_ps);
+    reset_end = $realtime + (delay_ps + length_ps) / 1000.0;
+    failed = 1'b0;
+    timed_out = 1'b1;
+    for (int waited = 0; waited < 2500; waited++) begin
+      reg_capture(ack, captured);
+      if (ack && !failed && (captured & mask) != expected) begin
+        failed = 1'b1;
+        fail($sformatf("register %04h reads %08h with csr_req held through a core reset %0d ps before the edge at which the host had the acknowledge, expected %08h as before it",
+                       address, captured, offset_ps, expected));
+      end
+      if (ack && $realtime > reset_end) begin
+        timed_out = 1'b0;
+        break;
+      end
+    end
+    if (timed_out)
+      fail($sformatf("no csr_ack for address %04h after a core reset %0d ps before the edge at which the host had its acknowledge",
+                     address, offset_ps));
+    reg_drive();
+    csr_req = 1'b0;
+    reg_capture_until(1'b0, "after csr_req fell", timed_out);
   endtask
 
   task automatic reg_read_words(input logic [13:0] address, input int words, output logic [127:0] value,
@@ -1122,6 +1321,17 @@ module pta_slice_tb;
                            address, read_data, after ? data : other, after ? "after" : "before or during"));
         end
         "x": void'($fscanf(reg_file, " %d %d", armed_reset_cycles, armed_reset_ps));
+        "y": begin
+          int  hold;
+          bit  write;
+          void'($fscanf(reg_file, " %d %d %d %h %h %h %h", value, hold, write, address, data, other, mask));
+          if (!write && address == 14'h001) other = parameters_value();
+          reg_window_access(value, hold, write, address, data, other, mask);
+        end
+        "i": begin
+          void'($fscanf(reg_file, " %h %h %h %d %d", address, data, mask, value, second));
+          reg_window_held_read(address, data, mask, value, second);
+        end
         "l": begin
           void'($fscanf(reg_file, " %h %h %h %d %d", address, data, mask, value, second));
           reg_held_read(address, data, mask, value, second);
@@ -1135,18 +1345,19 @@ module pta_slice_tb;
             fail($sformatf("register %04h reads %08h after a core reset, expected %08h for a write acknowledged %0s the reset began",
                            address, read_data, after ? data : other, after ? "after" : "before"));
         end
+        // A read whose csr_ack rose before the reset keeps that value, even if the host sampled it only after.
         "b": begin
           bit after;
           void'($fscanf(reg_file, " %h %h %h %h", address, other, data, mask));
           reg_access(1'b0, address, '0);
           after = access_ack_time > core_assert_time;
           if (!aborted && (read_data & mask) != ((after ? data : other) & mask))
-            fail($sformatf("register %04h reads %08h in a read that a core reset met, expected %08h for an acknowledge %0s the reset began",
+            fail($sformatf("register %04h reads %08h in a read that a core reset met, expected %08h for a first acknowledge %0s the reset began",
                            address, read_data, after ? data : other, after ? "after" : "before"));
         end
         "p": begin
           void'($fscanf(reg_file, " %h", address));
-          reg_read_check(address, {8'd0, 8'd8, 3'd0, 5'd8, 3'd0, 5'(PIXEL_LANES)}, 32'hFFFF_FFFF);
+          reg_read_check(address, parameters_value(), 32'hFFFF_FFFF);
         end
         "v": begin
           void'($fscanf(reg_file, " %h %d", address, value));
