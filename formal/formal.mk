@@ -14,6 +14,7 @@ define formal_unpacker_proof
 	@set -e; \
 	work=$(FORMAL_BUILD)/$(1); \
 	rm -rf $$work && mkdir -p $$work; \
+	work=$$(realpath $$work); \
 	echo "formal: $(1): applying $(2)"; \
 	patch --quiet --fuzz=0 --output=$$work/pta_unpacker_mutant.sv rtl/pta_unpacker.sv $(FORMAL_SOURCE)/$(2) \
 	  || { echo "formal: $(1): FAIL, $(2) does not apply to rtl/pta_unpacker.sv"; exit 1; }; \
@@ -74,6 +75,7 @@ define formal_order_proof
 	@set -e; \
 	work=$(FORMAL_BUILD)/$(1); \
 	rm -rf $$work && mkdir -p $$work; \
+	work=$$(realpath $$work); \
 	if [ "$(2)" = none ]; then \
 	  cp rtl/pta_realigner.sv $$work/pta_realigner.sv; \
 	else \
@@ -108,6 +110,7 @@ define formal_reorder_proof
 	@set -e; \
 	work=$(FORMAL_BUILD)/$(1); \
 	rm -rf $$work && mkdir -p $$work; \
+	work=$$(realpath $$work); \
 	echo "formal: $(1): applying $(2)"; \
 	patch --quiet --fuzz=0 --output=$$work/pta_reorder_mutant.sv rtl/pta_reorder.sv $(FORMAL_SOURCE)/$(2) \
 	  || { echo "formal: $(1): FAIL, $(2) does not apply to rtl/pta_reorder.sv"; exit 1; }; \
