@@ -156,16 +156,24 @@ foreach entry [lsort -integer -index 0 $pin_order] {
 dict set assigned $reg_chain [dict get $chains $reg_chain]
 
 # Keep synchronizer stages off the chain ends
-# A flop whose data comes from an unscanned flop is a synchronizer's later stage, so it trades places with
-# its neighbour rather than drive scan_out.
+# A flop whose data comes from an unscanned flop is a synchronizer's later stage, so the nearest flop before it
+# that is not one moves to the end of the chain rather than let it drive scan_out. Synchronizers stand side by
+# side, so that flop can lie several places back.
 proc synchronizer_stage {inst} {
   lassign [net_source [[$inst findITerm D] getNet]] kind source
   return [expr {$kind eq "flop" && ![string match SDF* [[$source getMaster] getName]]}]
 }
 dict for {chain flops} $assigned {
-  if {[llength $flops] > 1 && [synchronizer_stage [lindex $flops end]]} {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
-    dict set assigned $chain $flops
+  if {[synchronizer_stage [lindex $flops end]]} {
+    for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
+      if {![synchronizer_stage [lindex $flops $index]]} {
+        set last [lindex $flops $index]
+        set flops [concat [lreplace $flops $index $index] [list $last]]
+        dict set assigned $chain $flops
+        puts "scan_stitch: chain $chain ends on [$last getName], moved from [expr {[llength $flops] - 1 - $index}] places back"
+        break
+      }
+    }
   }
   if {[synchronizer_stage [lindex $flops end]]} {
     error "scan_stitch: chain $chain would end on synchronizer stage [[lindex $flops end] getName]"
