@@ -97,9 +97,17 @@ export PTA_ECO_HOLD_MARGIN = 5
 export PTA_ECO_HOLD_TARGET = 0
 # Clock cells that the ECO speeds up by threshold voltage, and cells that it slows by one threshold voltage for
 # misses that sign-off names and its own rounds leave alone (flops, clock cells, hold buffers already at the
-# slowest). Both lists name cells of one layout's sign-off run, so they are empty until the current layout's
-# sign-off names its own. The lists of run closure_4_eco and their reasons stand at commit 9adbb57.
-export PTA_ECO_FASTER_CLOCK_CELLS =
+# slowest). Both lists name cells of one layout, read from its sign-off and the project's checks. The lists of
+# run closure_4_eco and their reasons stand at commit 9adbb57.
+# Run closure_5: the project's port skew check found 7 port registers over 30 ps at SS, all on gated trees that
+# the tree builder hung below a chain of delay buffers, up to +53.2 ps (u_picture.u_accumulate.finished_q[255],
+# the first flop of a scan chain). Two shared delay buffers, the picture accumulator's leaf buffer, the gates of
+# its finished and context registers and the finished gate's leaf buffer one threshold voltage faster take the
+# five worst to +28.1 ps or less at SS on the same wires, setup at SS from +2.5 to +2.0 ps and hold at FF from
+# +0.4 to +1.4 ps (what-if timing on the final database, one corner a session).
+export PTA_ECO_FASTER_CLOCK_CELLS = delaybuf_48_core_clk delaybuf_50_core_clk clkbuf_leaf_40_core_clk \
+  u_picture.u_accumulate.g_finished[1].u_entry_gate.u_icg \
+  clkbuf_4_4_0_u_picture.u_accumulate.g_finished[1].entry_clock u_picture.u_accumulate.u_context_gate.u_icg
 export PTA_ECO_SLOWER_CELLS =
 export TNS_END_PERCENT = 100
 

@@ -190,6 +190,75 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "ECO: $slew_swapped drivers of slew violators swapped to a faster threshold voltage"
 
+# Lighten the loads of nets still over their slew limit
+# A driver already on the fastest threshold voltage leaves the slew to the wire and the load pins. The kit's
+# threshold voltages differ a little in input capacitance, so each load takes the one that gives the net's pins
+# the least slew, unless that costs setup below zero or below where it stood. Run closure_5: a BUFx24 of
+# placement repair drives 89 pins over a long net, 2.3 ps over the limit at FF.
+# Slews are read in the Liberty's unit, ps.
+proc eco_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+report_check_types -max_slew -violators > $slew_file
+set slew_nets [dict create]
+set channel [open $slew_file]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    dict set slew_nets [get_full_name $net] $net
+  }
+}
+close $channel
+set load_swapped 0
+dict for {net_name net} $slew_nets {
+  set slew_before [eco_net_slew $net]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {[dict exists $::eco_named $name] || ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavor]} {
+      continue
+    }
+    set best_master $master
+    set best_slew [eco_net_slew $net]
+    set setup_before [sta::worst_slack_cmd max]
+    foreach other {R L SL} {
+      set candidate ${base}_ASAP7_75t_$other
+      if {$other eq $flavor || [get_lib_cells -quiet */$candidate] eq ""} {
+        continue
+      }
+      replace_cell $inst $candidate
+      set slew [eco_net_slew $net]
+      set setup [sta::worst_slack_cmd max]
+      if {$slew < $best_slew && ($setup >= 0 || $setup >= $setup_before)} {
+        set best_master $candidate
+        set best_slew $slew
+      }
+    }
+    replace_cell $inst $best_master
+    if {$best_master ne $master} {
+      if {![dict exists $::eco_first $name]} {
+        dict set ::eco_first $name $master
+      }
+      dict set ::eco_blocked $name 1
+      dict set ::eco_named $name 1
+      incr load_swapped
+    }
+  }
+  puts [format "ECO: loads of %s on the threshold voltage of least slew, %.1f ps to %.1f ps" $net_name \
+    $slew_before [eco_net_slew $net]]
+}
+puts "ECO: $load_swapped loads of slew violators swapped"
+
 # Slow down the cells of failing hold paths where setup can spare it
 # Hold repair at global route leaves its margin on estimated wires; where the extracted design still misses hold,
 # the cells of the path (flops and hold buffers left out) go to the next slower threshold voltage, one at a
