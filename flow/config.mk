@@ -104,10 +104,13 @@ export PTA_ECO_HOLD_TARGET = 0
 # the first flop of a scan chain). Two shared delay buffers, the picture accumulator's leaf buffer, the gates of
 # its finished and context registers and the finished gate's leaf buffer one threshold voltage faster take the
 # five worst to +28.1 ps or less at SS on the same wires, setup at SS from +2.5 to +2.0 ps and hold at FF from
-# +0.4 to +1.4 ps (what-if timing on the final database, one corner a session).
+# +0.4 to +1.4 ps (what-if timing on the final database, one corner a session). The check then found
+# u_picture.u_accumulate.crc_fresh at +32.5 ps, on another branch; the two buffers of its gate's tree above it
+# take it 9.7 ps earlier in what-if timing on the result, with no change to the worst setup or hold.
 export PTA_ECO_FASTER_CLOCK_CELLS = delaybuf_48_core_clk delaybuf_50_core_clk clkbuf_leaf_40_core_clk \
   u_picture.u_accumulate.g_finished[1].u_entry_gate.u_icg \
-  clkbuf_4_4_0_u_picture.u_accumulate.g_finished[1].entry_clock u_picture.u_accumulate.u_context_gate.u_icg
+  clkbuf_4_4_0_u_picture.u_accumulate.g_finished[1].entry_clock u_picture.u_accumulate.u_context_gate.u_icg \
+  clkbuf_0_u_picture.u_accumulate.step_4_clock clkbuf_2_3__f_u_picture.u_accumulate.step_4_clock
 export PTA_ECO_SLOWER_CELLS =
 export TNS_END_PERCENT = 100
 
