@@ -29,3 +29,6 @@ closure_3_start,2026-12-27,75da240,"changed RTL through placement with repair (s
 closure_3,2026-12-27,bdbcbe5,"every stage from an empty build folder, changed RTL; sign-off (failed)",2.2,0.0,-0.2,0,0,23550,"6,889 at the tree, 253 at global route",63,40.7,not measured,94830,"SIGNOFF FAIL: one clock gate left unclocked by the tree builder (256 flops), die 45,953 um2 from the floorplan sized on the larger netlist, hold -0.17 ps at FF, response_level 91.3 ps from the port register mean; grid stage 749 nets with no marker; see port_faults.rst"
 closure_4,2026-12-27,177ba0d,"floorplan to sign-off, changed RTL, closure_3's netlist (failed on hold)",0.8,0.0,-9.9,0,0,23680,"15,946 at the tree, 1,327 at global route",55,40.6,13078.7,96262,"SIGNOFF FAIL on hold alone: 13 endpoints at FF, 11 of them write data of the sequence state SRAM (-9.9 ps at worst), and one scan input at SS (-2.2 ps); every other miss of closure_3 cleared; floorplan to final in 2 h 0 min; see port_faults.rst"
 closure_4_eco,2026-12-27,aaff1c4,"ECO and final stages again on closure_4's routed design, cells named from its sign-off; sign-off",0.7,0.0,0.004,0,0,not run,"as closure_4",not run,not run,13078.7,96262,"SIGNOFF PASS, 28 checks: 2 clock cells faster and 11 launch flops slower by name, 429 cells faster and 1 slower by the ECO's rounds; see port_faults.rst"
+closure_5,2026-12-28,43424e4,"synthesis to sign-off, RTL with the three port fault mends (failed on slew)",2.5,0.0,0.4,0,0,23532,"360 at the tree, 935 at global route",55,40.1,12960.4,94998,"SIGNOFF FAIL on slew alone: 8 pins of one net of placement repair up to 322.3 ps at FF (at most 320); the project's port skew check found 7 port registers over 30 ps at SS (+53.2 ps at worst); global placement to final in 1 h 57 min; see port_faults_2.rst"
+closure_5_eco,2026-12-28,44e59e1,"ECO and final stages again on closure_5's routed design, with load swaps for slew and six named clock cells; sign-off",2.0,0.0,1.4,0,0,not run,"as closure_5",not run,not run,12960.4,94998,"SIGNOFF PASS, 28 checks; the project's port skew check failed at SS on one port register (+32.5 ps, u_picture.u_accumulate.crc_fresh) and passed at TT and FF; see port_faults_2.rst"
+closure_5_eco2,2026-12-28,6e8f31b,"ECO and final stages again on closure_5's routed design, with two more named clock cells; sign-off",6.6,0.0,1.4,0,0,not run,"as closure_5",not run,not run,12960.4,94998,"SIGNOFF PASS, 28 checks, and every own check passes: port registers 27.4, 22.1 and 22.0 ps from their mean at SS, TT and FF by the project's check, 30.1 ps by sign-off's; see port_faults_2.rst"
