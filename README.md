@@ -11,13 +11,13 @@ is one flat block on ASAP7 at 1.0625 GHz (941 ps) with ten SRAM macros.
 ![Routed layout](doc/layout.png)
 
 The picture shows the signal wires of the routed design of run
-`closure_4_eco` (flow inputs of commit 177ba0d, ECO at commit aaff1c4,
-`runs/port_faults.rst`): the four reorder macros in the two west columns,
+`closure_5_eco2` (flow inputs of commit 43424e4, ECO at commit 6e8f31b,
+`runs/port_faults_2.rst`): the four reorder macros in the two west columns,
 the picture state and flow table way 1 in column 3, and the flow state and
 way 0 on the east edge. The same run's placed design, routed design, clock
 tree and global route congestion are in `doc/` (`placed.png`, `routed.png`,
 `clock.png`, `congestion.png`; the placed and global route views are of the
-stages of run `closure_4`, which the ECO left as they were), and sign-off's
+stages of run `closure_5`, which the ECO left as they were), and sign-off's
 IR map of each rail in `doc/ir_VDD.png` and `doc/ir_VSS.png`.
 `doc/ir_VDD_before.png` and `doc/ir_VSS_before.png` are of run
 `closure_2_rebuild_2`, the layout of the RTL before the changes without the
@@ -32,22 +32,25 @@ of Verilator 5.046 simulated the constant function that held them wrongly.
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
-Five faults seen at the ports after the freeze changed the RTL, each with a
-bench case that failed before the change and passes after it
-(`runs/port_faults.rst`): the register port no longer acknowledges an
+Eight faults seen at the ports after the freeze changed the RTL, each with
+a bench case that failed before the change and passes after it. The first
+five (`runs/port_faults.rst`): the register port no longer acknowledges an
 access while the core is in reset, and performs a request that a core reset
 met again with its own commit mask (commit 263cbab); the unpacker issues
 the rest of a word with the next word's groups, which takes 12 lanes to
 11.3 pixels a cycle over full-size packets, and chains a packet only to a
 result still in flight (2a18938); the event queue writes an EVENTS_DROPPED
 report once two words are stored, so that only the excess over the host's
-rate and one event a report are lost (7df1d02). That commit also kept
-`highest` for an SSRC change in the late window. Every SSRC change again
-restarts the sequence at the packet's number, as RTP numbers each source on
-its own. The core reset's path to `csr_ack`
-has its own bound in the constraints (bdbcbe5). Synthesis of the current
-RTL gives 76,032 standard cells, 13,416 flops and 10,979.0 um2 of
-standard-cell area.
+rate and one event a report are lost (7df1d02). The core reset's path to
+`csr_ack` has its own bound in the constraints (bdbcbe5). The next three
+(`runs/port_faults_2.rst`): a repeated register access whose request the
+host has lowered completes without `csr_ack`, so a core reset inside the
+host's capture window no longer hands the repeat's acknowledge to the next
+request (eaa672f); every SSRC change restarts the sequence at the packet's
+number, which 7df1d02 had stopped for a change in the late window (faf5eda);
+and at 13 and 15 lanes a step may split a 4:2:2 group, so that every lane
+takes a pixel (d665e9e). Synthesis of the current RTL gives 75,993 standard
+cells, 13,417 flops and 10,944.6 um2 of standard-cell area.
 
 | Figure at the freeze | Value |
 |---|---|
@@ -61,20 +64,20 @@ standard-cell area.
 
 ## Targets and results
 
-The current RTL is signed off. Run `closure_4` laid it out from the
-floorplan on (flow inputs of commit 177ba0d, on the synthesized netlist of
-run `closure_3`), and sign-off failed on hold alone: 13 endpoints at FF, 11
-of them write data pins of the sequence state SRAM (-9.9 ps at worst), and
-one scan input at SS (-2.2 ps). The ECO and final stages then ran again on
-its routed design with the cells named from that sign-off (commit aaff1c4),
-and sign-off and the project's own checks ran as `make signoff` runs them.
-The result, run `closure_4_eco`, is SIGNOFF PASS (28 checks passed; frozen,
+The current RTL is signed off. Run `closure_5` laid it out from synthesis
+on (flow inputs of commit 43424e4), and sign-off failed on slew alone: one
+net of placement repair, driven by a BUFx24 already on SLVT, reached
+322.3 ps at FF (at most 320), and the project's port skew check found 7
+port registers over 30 ps at SS. The ECO and final stages then ran again on
+its routed design, with the loads of that net on the threshold voltage of
+least slew and eight clock cells named from the check (commit 6e8f31b), and
+sign-off and the project's own checks ran as `make signoff` runs them. The
+result, run `closure_5_eco2`, is SIGNOFF PASS (28 checks passed; frozen,
 antenna, rebuilt, levels, faults and record do not apply), and every own
-check passes. `runs/signoff.csv` holds its figures, `runs/port_faults.rst`
-its stages, and `signoff/pending` is empty. Its margins are thin: hold
-+0.004 ps at FF on `wd_in[119]` of the sequence state SRAM and setup
-+0.69 ps at SS on a path from an SRAM, both resting on the SRAMs'
-typical-only timing views.
+check passes. `runs/signoff.csv` holds its figures,
+`runs/port_faults_2.rst` its stages, and `signoff/pending` is empty. Its
+margins are thin: hold +1.4 ps at FF, setup +6.6 ps at SS, and slew
+319.8 ps at SS against 320 ps.
 
 The RTL before the changes (commit 3fb156b and earlier) was signed off as
 run `closure_2_grid_eco`. Release 1.0 is that RTL's layout of run
@@ -83,42 +86,54 @@ commit 0bee46f (`runs/release_1_0.rst`), and `make handoff` built the views
 in `handoff/` from it. Neither `signoff run signoff/pta_slice.toml
 --release` nor `make handoff` has run on the current layout.
 
-| Target (the specification's) | Limit | Measured (run `closure_4_eco`) | Status |
+| Target (the specification's) | Limit | Measured (run `closure_5_eco2`) | Status |
 |---|---|---|---|
 | Clock | 941 ps (1.0625 GHz) | 941 ps | |
-| Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +0.69 ps at SS in func, from an SRAM's read data (on the kit's typical-only SRAM view at 0.7 V and 25 C, an estimate); +105.4 ps at TT, +153.5 ps at FF; +794.2 ps in shift | met |
-| Hold slack, routed, extracted, both modes | 0 | +0.004 ps at FF in both modes (an SRAM write data pin, on the typical-only SRAM view, an estimate), +5.9 ps at SS, +7.5 ps at TT | met |
+| Setup slack, routed, extracted, both modes, SS/TT/FF | 0 | +6.6 ps at SS in func (`u_picture.u_accumulate.close_q[76]` to `u_picture.u_events.freeze_due_q`); +110.3 ps at TT, +156.2 ps at FF; +724.1 ps in shift | met |
+| Hold slack, routed, extracted, both modes | 0 | +1.4 ps at FF in both modes (`u_lookup.lookup_descriptor[45]` to `u_model.stage1_rtp_time[6]`), +8.2 ps at SS, +11.0 ps at TT | met |
 | Router markers, DRC (kit deck), LVS (traced to pins) | none, clean | no marker; DRC and LVS clean (the kit has no LVS deck; sign-off traces the cells' pins) | met |
-| Clock pin slew at TT | 60 ps | 36.8 ps at worst | met |
-| Slew at SS | Liberty's 320 ps | no pin over (300.5 ps at worst) | met |
+| Clock pin slew at TT | 60 ps | 34.0 ps at worst | met |
+| Slew at SS | Liberty's 320 ps | no pin over at any corner (319.8 ps at SS and 319.3 ps at FF at worst) | met |
 | Port buffers | every switching port | every port buffered | met |
-| Port registers against their mean arrival | 30 ps (project's check); sign-off's bar 47 ps | 25.3 ps at SS, 18.2 ps at TT, 15.6 ps at FF by the project's check; 32.0 ps by sign-off's; 453 `core_clk` and 83 `reg_clk` port registers by both | met |
-| Static IR drop at the power-virus power | 2.4% per rail | 1.67% (11.7 mV) on VDD, at a port register clock trunk; 1.45% (10.1 mV) on VSS | met |
-| Static IR drop at 1.25 times that power | 3% per rail | 2.08% (VDD), 1.81% (VSS) (`make ir-report`, by linear scaling) | met |
-| Power, power-virus window | | 144.5 mW at TT (the SRAMs by their Liberty views, an estimate) | |
+| Port registers against their mean arrival | 30 ps (project's check); sign-off's bar 47 ps | 27.4 ps at SS, 22.1 ps at TT, 22.0 ps at FF by the project's check; 30.1 ps by sign-off's; 453 `core_clk` and 84 `reg_clk` port registers by both | met |
+| Static IR drop at the power-virus power | 2.4% per rail | 1.22% (8.5 mV) on VDD, 1.46% (10.2 mV) on VSS, both at register clock tree buffers | met |
+| Static IR drop at 1.25 times that power | 3% per rail | 1.52% (VDD), 1.83% (VSS) (`make ir-report`, by linear scaling) | met |
+| Power, power-virus window | | 144.3 mW at TT (the SRAMs by their Liberty views, an estimate) | |
 | Die area (the outline at the RTL freeze) | 45,350 um2 | 45,349.6 um2 (174.96 x 259.20 um) | met |
 | Descriptor rate | one every 3 cycles | 3.000 cycles per descriptor | met |
 | Beat rate | one per cycle | 1.000 cycles per beat | met |
 | Flow-state loop, E to model write-back | 6 and 10 cycles | 5 and 10 cycles, worst of every descriptor of every run (`make latency`) | met |
-| Checks at 12 lanes | lanes x 1.0625 Gpixel/s | 11.3 pixels a cycle over seven full-size 8-bit 4:2:2 packets of one line, 12 a cycle over a long segment | met |
-| Cells | 100,000 at most at synthesis | 76,032 at synthesis, 96,262 routed | met |
-| SLVT share | 32% of cells | 8.2% routed (project's check) | met |
-| Utilization at floorplan | 54%, upright 3:2 | 54.72% on the freeze outline, core 170.64 x 254.88 um | met |
+| Checks at 12 lanes | lanes x 1.0625 Gpixel/s | 11.3 pixels a cycle over seven full-size 8-bit 4:2:2 packets of one line, 12 a cycle over a long segment; 13 to 16 lanes in `make lanes` | met |
+| Cells | 100,000 at most at synthesis | 75,993 at synthesis, 94,998 routed | met |
+| SLVT share | 32% of cells | 8.9% routed (project's check) | met |
+| Utilization at floorplan | 54%, upright 3:2 | 54.65% on the freeze outline, core 170.64 x 254.88 um | met |
 | Scan | 16 chains of at most 1,000 flops | 16 chains, longest 888, all shift (project's check) | met |
 | Four-state reset | no unknown control output | none (project's check, synthesized and routed netlists) | met |
 | Bench runs, gate-level runs | all pass | 16 of 16 bench items; 24 of 24 gate-level items | met |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (survivor: a `pta_reorder` compare, proved equivalent by `make mutant-proofs`) | met |
-| Coverage | 90% of lines and branches | 99.78% and 99.33% | met |
+| Coverage | 90% of lines and branches | 99.78% and 99.34% | met |
 
 ## Status
 
 Closed since the first sign-off, each by a run recorded in `runs/`:
 
-- Five faults at the ports (register access across a core reset, picture
-  state after a host write, the pixel rate at 12 lanes, the event queue
-  under overload, a gap fill with a new SSRC), mended in the RTL, each with
-  a bench case that failed before, laid out and signed off in run
-  `closure_4_eco` (`runs/port_faults.rst`).
+- Three more faults at the ports (a core reset inside the host's capture
+  window of `csr_ack`, an SSRC restart below `highest`, the pixel rate at
+  13 and 15 lanes), mended in the RTL, each with a bench case that failed
+  before, laid out and signed off in run `closure_5_eco2`
+  (`runs/port_faults_2.rst`). `make lanes` builds the bench at 13 to 16
+  lanes and runs the rate cases there, in CI.
+- Five faults at the ports before them (register access across a core
+  reset, picture state after a host write, the pixel rate at 12 lanes, the
+  event queue under overload, a gap fill with a new SSRC), mended in the
+  RTL, each with a bench case that failed before, laid out and signed off in
+  run `closure_4_eco` (`runs/port_faults.rst`).
+- Slew on a net whose driver is already the fastest: the ECO stage moves
+  the net's loads to the threshold voltage of least slew where setup allows
+  (run `closure_5`: 322.3 to 319.3 ps at FF).
+- Scan chain ends: the stitching moves the nearest flop that is not a
+  synchronizer stage to a chain's end (run `closure_5`'s first start
+  stopped on two synchronizer stages side by side).
 - A clock gate left without a clock by the tree builder (run `closure_3`,
   256 flops): the tree stage hangs such a gate on the leaf of the nearest
   gate of its clock, and stops if one stays unclocked (`flow/cts_repair.tcl`).
@@ -126,30 +141,34 @@ Closed since the first sign-off, each by a run recorded in `runs/`:
   scan chain are port registers in the functional mode, and the project's
   check and the tree stage's taps now count them (453 `core_clk` port
   registers, as sign-off finds).
-- Hold at the sequence state SRAM: the ECO stage speeds up the SRAM's clock
-  buffers and slows eleven launch flops, named from the sign-off of run
-  `closure_4`, and its setup rounds take back the setup that this costs.
-  The ECO's extraction now carries its net renames, so its own timing reads
-  the renamed trunk nets with their parasitics.
+- Hold at the sequence state SRAM in run `closure_4`: the ECO stage sped up
+  the SRAM's clock buffers and slowed eleven launch flops, named from that
+  run's sign-off. In run `closure_5` global route's hold repair met it
+  without names. The ECO's extraction carries its net renames, so its own
+  timing reads the renamed trunk nets with their parasitics.
 - The grid stage's wire check: the stage lists the nets that the router
-  reopens beside the ones it reroutes (840 changed nets in `closure_4`, all
+  reopens beside the ones it reroutes (685 changed nets in `closure_5`, all
   listed), and `make grid-wires` passes.
 - Setup at SS. The first sign-off missed by 94 ps on SRAM write data. Each
   SRAM's clock buffer now stands at its pin, the power grid leaves M3 and M4
   pin access free, and global routing reserves M2 and M3 for pin access;
   threshold voltage swaps in the ECO stage close the last picoseconds
-  (+0.69 ps at SS in `closure_4_eco`, a thin margin).
+  (+6.6 ps at SS in `closure_5_eco2`).
 - Router markers. Stacked SRAMs have a 2.16 um channel, and the floorplan
   check fails without one (`macro_stack_gaps`, seen to fail on the damaged
   floorplan of `make flow-floorplan-check-bad`).
-- Clock pin slew at TT: 36.8 ps at worst (91.3 ps in `closure_1`). The tree
+- Clock pin slew at TT: 34.0 ps at worst (91.3 ps in `closure_1`). The tree
   builder's macro avoidance had moved branch points of the gated trees up to
   120 um from their flops; the tree is now built without it, and
   `flow/clock_leaves.tcl` moves far leaf buffers to their flops.
-- Port register spread: 25.3, 18.2 and 15.6 ps at SS, TT and FF by the
-  project's check (70.1, 52.1 and 43.3 ps in `closure_1`), 32.0 ps by
+- Port register spread: 27.4, 22.1 and 22.0 ps at SS, TT and FF by the
+  project's check (70.1, 52.1 and 43.3 ps in `closure_1`), 30.1 ps by
   sign-off's. `flow/port_clock.tcl` gives the late groups of port registers
-  trunks from higher in the tree (`runs/closure_2.rst`).
+  trunks from higher in the tree (`runs/closure_2.rst`). Port registers on
+  gated trees are left to the ECO stage's named clock cells: in `closure_5`
+  the first flops of some scan chains sat on gated trees below a chain of
+  delay buffers, up to +53.2 ps at SS, and eight clock cells one threshold
+  voltage faster took them under 30 ps.
 - Data slew at SS, port buffers on the scan ports, and the scan port nets'
   names (ECO stage).
 - The fixed latencies have testbench probes on every descriptor of every run
@@ -165,38 +184,36 @@ Closed since the first sign-off, each by a run recorded in `runs/`:
 
 Open:
 
-- Thin margins in `closure_4_eco`: hold +0.004 ps at FF and setup +0.69 ps
-  at SS, both on SRAM paths that rest on the typical-only SRAM view, and no
-  margin is left for flat timing at the chip top, which was 4 to 6 ps worse
-  than a block alone on this kit.
+- Thin margins in `closure_5_eco2`: hold +1.4 ps at FF, setup +6.6 ps at
+  SS and slew 319.8 ps at SS against 320 ps. No hold margin is left for
+  flat timing at the chip top, which was 4 to 6 ps worse than a block alone
+  on this kit, and paths at the SRAMs rest on their typical-only timing
+  views.
 - Release 1.0 and the hand-off views in `handoff/` and
   `doc/integration.rst` are of the RTL before the changes (run
   `closure_2_eco`). Neither `signoff run signoff/pta_slice.toml --release`
   nor `make handoff` has run on the current layout.
-- The ECO stage's named cells (`PTA_ECO_FASTER_CLOCK_CELLS`,
-  `PTA_ECO_SLOWER_CELLS` in `flow/config.mk`) name cells of the tree and
-  repair of run `closure_4`: a new tree or hold repair needs them read again
-  from its sign-off. The lists of runs `closure_2` and `closure_2_grid`
-  (`port_clock_1 port_clock_1_trunk`, `port_clock_7`, `evt_tdata[9]`) and
-  the grid stage's freed net (`PTA_GRID_FREED_NETS = _016218_`) belong to
-  the layout of commit 3fb156b and are set in `flow/config.mk` at that
-  commit.
-- The tree stage's hold repair stopped at -88.6 ps in `closure_4`, its worst
-  endpoint (the scan input of `u_lookup.access_capture`) stuck at -138.0 ps
-  until the repair's iteration limit; global route's repair took it to
-  -9.3 ps. The run needed 15,946 hold buffers at the tree and 1,327 at
-  global route (6,889 and 253 in `closure_3`, 14,419 and 890 in
-  `closure_2`); why the gated trees came earlier against the register tree
-  in `closure_4` was not looked into. Most SRAMs are clocked after their
-  launch flops (`runs/hold_buffers.rst`, measured on `closure_1`).
-- The worst IR drop on VDD (11.7 mV) stands at two port register clock
-  trunk buffers placed at one spot beside their tap's driver
-  (`port_clock_1_trunk`, `port_clock_2_trunk`); elsewhere the drop is
-  under about 8 mV. Spreading them was not tried.
-- 8-bit 4:2:2 at 13 and 15 lanes runs at 12 and 14 pixels a cycle, because
-  a step takes whole pixel groups. Under an event overload each
-  EVENTS_DROPPED report costs one event beyond the excess (90 dropped
-  where 75 are in excess in the `events` run's overload case).
+- The ECO stage's named clock cells (`PTA_ECO_FASTER_CLOCK_CELLS` in
+  `flow/config.mk`) name cells of the tree of run `closure_5`: a new tree
+  needs them read again from its own checks. The lists of run
+  `closure_4_eco` (two clock cells and eleven launch flops) are set in
+  `flow/config.mk` at commit 9adbb57, and those of runs `closure_2` and
+  `closure_2_grid` (`port_clock_1 port_clock_1_trunk`, `port_clock_7`,
+  `evt_tdata[9]`) and the grid stage's freed net
+  (`PTA_GRID_FREED_NETS = _016218_`) at commit 3fb156b. None of them
+  applies to the current layout.
+- The tree builder hangs the gated trees below chains of up to six delay
+  buffers, and in `closure_5` the first flops of scan chains on those trees
+  were the latest port registers; the tree stage's port register taps leave
+  gated flops alone. The hold buffers fell from 17,273 in `closure_4` to
+  1,295 in `closure_5`, and why `closure_4`'s tree needed so many was not
+  looked into.
+- Under an event overload each EVENTS_DROPPED report costs one event beyond
+  the excess (90 dropped where 75 are in excess in the `events` run's
+  overload case).
+- The 13- and 15-lane logic of the unpacker is checked by the bench builds
+  of `make lanes` only; it is not synthesized or timed, since only the
+  12-lane build is laid out.
 - The `resets` run's last phase was written for a mutant of the register
   core's load condition that it no longer catches, since the front end now
   waits for the core to leave reset; that mutant is not in the current
@@ -206,7 +223,9 @@ Open:
   (midpoint of early and late at each corner) by up to 11 ps on the trunks.
 - The ECO stage cannot route: a detailed route after buffering reopened the
   whole design (a million markers, 41 GB), so it swaps threshold voltages
-  only (`runs/eco.rst`).
+  only (`runs/eco.rst`). The long net of placement repair in `closure_5` was
+  brought under its slew limit by load swaps alone, with 0.7 ps to spare at
+  FF.
 - The grid stage's M6 load limit (0.75 of the free tracks) rests on one
   stopped run, whose markers stood over the SRAM where the routed design
   had about 35 wires per core pitch; the bins it leaves out were set by
@@ -235,7 +254,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It checks the reference model, runs sign-off's lock, design, bench, mutant
-and coverage checks on the RTL, runs every bench run with the latency probes
+and coverage checks on the RTL, runs the bench at 13 to 16 pixel lanes
+(`make lanes`), runs every bench run with the latency probes
 and the probes' delayed copies (`make latency`, `make latency-bad`), proves
 both surviving mutants equivalent and shows each proof failing on an
 observable change (`make mutant-proofs`, `make mutant-proofs-bad`), takes the
@@ -244,7 +264,8 @@ early checks, the project's placed-design checks and its netlist checks (scan
 shift, four-state reset, SLVT share) on the result, with each netlist check's
 bad input. It took 29 to 43 minutes on 15 cores in five runs, each with a
 detailed route or a sign-off run beside it (38 minutes at commit d4b4a95),
-and 16 minutes alone at commit f2259ae.
+16 minutes alone at commit f2259ae, and 18 minutes at commit 43424e4 beside
+the placement and tree stages of a layout run.
 
 `make signoff` rebuilds every result as far as the GDS, the grid and ECO
 stages included, checks that the committed power sources match the floorplan, runs
@@ -261,7 +282,12 @@ sign-off 20 min with the project's own checks beside it. Run `closure_4`
 took 2 h 0 min from the floorplan to the final stage (placement 10 min, the
 tree 14 min, global routing 13 min, detailed routing 55 min at 40.6 GB, the
 grid stage 20 min at 38.5 GB, the ECO and final stages 7 min), and sign-off
-16 min; a rerun of the ECO and final stages and sign-off took 35 min.
+16 min; a rerun of the ECO and final stages and sign-off took 35 min. Run
+`closure_5` took 1 h 57 min from global placement to the final stage
+(placement 10 min, the tree 14 min, global routing 9 min, detailed routing
+55 min at 40.1 GB, the grid stage 20 min at 38.5 GB, the ECO and final
+stages 7 min), and each rerun of the ECO and final stages with sign-off
+28 min.
 Add `SIGNOFF_ARGS=--record` after a change that moves the main
 figures, and commit `runs/signoff.csv`. Make `build/` a link to a folder with
 room for the flow (about 10 GB) before you start.
