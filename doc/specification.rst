@@ -434,8 +434,8 @@ A word of 8-bit 4:2:2 holds 16 pixels and one of 10-bit 4:2:2 holds 12.8,
 so 16 lanes keep up with a full beat. The unpacker issues at most one step
 a cycle, and a step takes at most one new word. A step fills the lanes with
 pixels of one segment, at most g = floor(``PIXEL_LANES`` / p) whole groups
-of p pixels. A step ends at the end of its word or of its
-segment, or earlier where the lanes are full, and the groups of a word that
+of p pixels. A step ends at the end of its word or of its segment, or
+earlier where the lanes are full, and the groups of a word that
 do not fit the lanes are issued in the next step together with the groups
 of the segment's next word. With an odd lane count a step that ends early
 also takes the first pixel of the next group in its last lane, and the next
@@ -448,8 +448,8 @@ at a word boundary, and at most one cycle more if it starts inside a word.
 Otherwise the words set the rate, and a segment takes one cycle for each
 word that holds bytes of it. At 13 lanes a segment of 10-bit 4:2:2 can take
 one cycle more, because its last word and the bytes carried into it can
-hold 14 pixels. A segment with no bytes takes one cycle. A full-size packet of one
-segment (46 words) therefore takes 62 cycles in 8-bit 4:2:2 and 49 in
+hold 14 pixels. A segment with no bytes takes one cycle. A full-size
+packet of one segment (46 words) therefore takes 62 cycles in 8-bit 4:2:2 and 49 in
 10-bit 4:2:2 at 12 lanes, and 57 and 46 at 13 lanes. Over a long segment
 the lanes take these pixels a cycle:
 

@@ -40,8 +40,10 @@ drops of a stall.
 
 **Gap fill with a new SSRC.** A fill with a new SSRC was a restart that set
 ``highest`` to the fill's number, below the packets it released, which were
-then held and counted lost. The sequence check now keeps ``highest`` for any
-packet in the late window, whatever its SSRC.
+then held and counted lost. The sequence check then kept ``highest`` for any
+packet in the late window, whatever its SSRC. Commit faf5eda took that back,
+because it classified a sender that restarts below ``highest`` as late
+(``runs/port_faults_2.rst``).
 
 Before and after
 ----------------
