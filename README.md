@@ -264,8 +264,9 @@ early checks, the project's placed-design checks and its netlist checks (scan
 shift, four-state reset, SLVT share) on the result, with each netlist check's
 bad input. It took 29 to 43 minutes on 15 cores in five runs, each with a
 detailed route or a sign-off run beside it (38 minutes at commit d4b4a95),
-16 minutes alone at commit f2259ae, and 18 minutes at commit 43424e4 beside
-the placement and tree stages of a layout run.
+16 minutes alone at commit f2259ae, 18 minutes at commit 43424e4 beside
+the placement and tree stages of a layout run, and 17 minutes alone at
+commit 452967e.
 
 `make signoff` rebuilds every result as far as the GDS, the grid and ECO
 stages included, checks that the committed power sources match the floorplan, runs
