@@ -123,11 +123,11 @@ Closed since the first sign-off, each by a run recorded in `runs/`:
   before, laid out and signed off in run `closure_5_eco2`
   (`runs/port_faults_2.rst`). `make lanes` builds the bench at 13 to 16
   lanes and runs the rate cases there, in CI.
-- Five faults at the ports before them (register access across a core
+- Four faults at the ports before them (register access across a core
   reset, picture state after a host write, the pixel rate at 12 lanes, the
-  event queue under overload, a gap fill with a new SSRC), mended in the
-  RTL, each with a bench case that failed before, laid out and signed off in
-  run `closure_4_eco` (`runs/port_faults.rst`).
+  event queue under overload), mended in the RTL, each with a bench case
+  that failed before, laid out and signed off in run `closure_4_eco`
+  (`runs/port_faults.rst`).
 - Slew on a net whose driver is already the fastest: the ECO stage moves
   the net's loads to the threshold voltage of least slew where setup allows
   (run `closure_5`: 322.3 to 319.3 ps at FF).
